@@ -1,0 +1,24 @@
+// Reset synchronizer
+module trk_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic released;
+
+  // Assert at once, release on the second edge
+  trk_sync #(
+    .RESET_VALUE(1'b0)
+  ) u_sync (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .data_in (1'b1),
+    .data_out(released)
+  );
+
+  // Bypass in test mode, so that scan controls the reset
+  assign rst_n_out = test_mode ? rst_n : released;
+
+endmodule
