@@ -1,0 +1,191 @@
+Organdy-TRK design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second review of the plan followed with five
+more cases. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it. A bench run
+is named by its plusargs, as ``test=NAME``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Phase 0 and a carrier offset of 0.001 cycles a symbol. Pilot block 1
+       starts at frame symbol 1,530 and needs 191 degrees of rotation, but an
+       NCO advanced only over the 90 header symbols stands at 32 degrees,
+       and the scrambler at index 0 instead of 1,440.
+     - high
+     - The scheduler gives each window its symbol offset d. The NCO is
+       loaded with 16 phase + f d and the scrambler stands at d - 90 at the
+       window's start, both stepped in the idle time.
+     - ``test=dr1_offset``: weights equal to the model's at every update
+   * - DR-2
+     - An 8PSK normal frame with pilots has 240 slots. One pilot block after
+       every 16 slots gives 15 windows, and the 15th lands on the next
+       header.
+     - medium
+     - floor((S - 1) / 16) pilot blocks, none in a dummy frame.
+     - ``test=dr2_8psk_normal``, ``test=dr2_32apsk_normal`` and the short
+       frames of ``test=workload``: ``WIN_DONE`` counts
+   * - DR-3
+     - At 10 ppm between sample and symbol clocks, pilot block 22 of a QPSK
+       normal frame lies 0.65 samples from its assumed instant.
+     - medium
+     - The DDC bank is locked to two samples a symbol (integration
+       requirement). The scheduler counts a slip when a header is more than
+       1/8 sample from the previous frame's expected end.
+     - ``test=dr3_slip``: ``SLIP`` raised with drift and not without
+   * - DR-4
+     - ``rst_n`` released while the stream runs lands on element 2, which
+       is then counted as element 0, and the sample count restarts while
+       the demodulator keeps its own.
+     - high
+     - Beat and sample counts restart at the first beat after a low cycle.
+       Headers are dropped and counted until the stream has restarted after
+       a reset. The stream and the demodulator's count restart with the
+       tracker's reset (integration requirement).
+     - ``test=rst``: ``rst_n`` in mid-traffic with and without a restart,
+       and an estimate taken in the first cycle after the reset
+   * - DR-5
+     - A power-off command and a power-on command ten cycles later. The
+       load switch's power-good is still high, so the clamps open and the
+       rail then collapses behind them.
+     - high
+     - Power-down ends only when the synchronized power-good is low, and a
+       power-on command waits for that. Both waits time out into an error
+       bit. ``trk_pwr_req`` resets to 1.
+     - ``test=power``: back-to-back commands against a power-good that falls
+       hundreds of cycles late
+   * - DR-6
+     - In shift mode the isolation, partition-reset and power-request flops
+       take the shifted pattern, the clamps force the partition scan outputs
+       to 0 and the partition reset clears the chains.
+     - high
+     - In ``test_mode`` the clamps are open, the partition reset follows
+       ``rst_n`` and ``trk_pwr_req`` is held high.
+     - the scan shift simulation through every chain on the final netlist
+       (not built yet: scan is inserted after the first placement)
+   * - DR-7
+     - Power-good falls while a block result is due. The clamps close only
+       after the synchronizer and the isolation register, and an unknown
+       ``acc_valid`` passes them.
+     - high
+     - The clamp enable is the isolation register gated by the raw
+       ``trk_pwr_good`` pin, an asynchronous path with a maximum-delay
+       bound.
+     - ``test=power`` with an unexpected loss, and the four-state
+       power-cycle simulation on the final netlist (not built yet)
+   * - DR-8
+     - ``rst_n`` held low with ``presetn`` high while the host reads a clk
+       domain counter. The handshake never completes, or a write is lost.
+     - medium
+     - The APB slave keeps a synchronized pclk copy of the clk reset, and an
+       access to a clk domain register under it completes at once with
+       ``apb_pslverr``.
+     - ``test=resets``
+   * - DR-9
+     - 24 cycles for 32 squarings, a square root, a reciprocal and 32
+       scalings do not fit two multipliers in 3,500 cells: about 44 cycles,
+       68 in total against 48.
+     - high
+     - Each partition sends its energy, computed on its own multipliers. The
+       top adds four energies, takes one reciprocal square root and scales
+       on a few multipliers. The budget is partition 24, top 22, 2 in
+       reserve.
+     - ``FIGURE weight_latency_cycles`` of ``test=workload`` against its goal
+       of 48, and every weight against the model
+   * - DR-10
+     - 784.48 + 416.64 um of SRAM with a halo exceed both partition edges,
+       and stacking hides part of the 512x64's pin row.
+     - medium
+     - The 512x64 along the outer long edge and the 256x32 along the
+       opposite edge, both with their pins toward the logic.
+     - the floorplan check in CI (macro orientation and pin side)
+   * - DR-11
+     - At 1,060 x 885 um and 52%, a cell gets 18.0 um^2, where scan flops,
+       SRAM hold buffers, the tree and repair need 18.5 to 20.
+     - medium
+     - Start from 20 um^2 a cell, about 1,100 x 915 um, and derive the final
+       outline from the placed area.
+     - the floorplan check on the placed partition (utilization)
+   * - DR-12
+     - 1.5 complex products a cycle need six real multipliers and eight
+       accumulators, about 3,900 cells against 3,000.
+     - low
+     - The correlator is planned at 4,000 cells, and ``TAPS`` may settle
+       near 3.
+     - cell counts by unit at the first synthesis (runs table)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - After ``rst_n`` the weights have no usable value. With zero weights
+       the combined beam is zero, the demodulator finds no header, and the
+       weights never change. A long power-down leaves stale weights in the
+       same way.
+     - high
+     - Weights reset to 128 + 0j, a broadside beam. ``WINIT`` and ``WLOAD``
+       let the host load weights with a ``wgt_update`` strobe, and a load
+       wins over a normalizer result in the same cycle.
+     - ``test=wload`` and ``test=apb``
+   * - R2-2
+     - The rail collapses and recovers while the partitions track. The pin
+       closes the clamps, but nothing resets the partitions, so their running
+       sums keep a random offset when the clamps reopen. A ``rst_n`` pulse
+       between the request's fall and power-good's fall does the same.
+     - high
+     - A power-good loss is latched asynchronously. In any powered state it
+       sets ``LOSS``, abandons the windows and reruns the whole power-up with
+       a partition reset before the clamps open.
+     - ``test=power`` with an unexpected loss; the first weights after it
+       against the model
+   * - R2-3
+     - Power-good falls just before the edge that captures a result. Some
+       clamps have closed and some have not, and about 20 cycles later a
+       corrupt result becomes the held weights for the whole outage.
+     - high
+     - A result is discarded when the four ``acc_valid`` differ, or when a
+       loss or a closed clamp is seen between its capture and its commit,
+       which is at least three cycles later.
+     - ``test=power`` (loss while a result is in flight; see the miss list
+       in the runs table for how closely the bench can time it)
+   * - R2-4
+     - The DDC bank restarts its stream without a tracker reset. The frame's
+       later pilot windows are then read at positions of the old count, and
+       a header from before the restart looks fresh.
+     - medium
+     - Every restart abandons the window in flight, cancels the frame's
+       remaining windows and drops a held estimate. The demodulator restarts
+       its count with the stream (integration requirement).
+     - ``test=restart``
+   * - R2-5
+     - ``rst_n`` falls just before a ``pclk`` edge while a clk domain read
+       waits. An asynchronously asserted reset copy changes ``apb_pready``
+       and ``apb_pslverr`` between edges, and the master can take a bad
+       read as good.
+     - medium
+     - The reset copy passes two further ``pclk`` flops reset only by
+       ``presetn`` before it drives the response. The response is driven
+       only from ``pclk`` registers, and read data is held in a register
+       without reset.
+     - ``test=resets``

@@ -1,0 +1,364 @@
+Organdy-TRK plan
+================
+
+Organdy-TRK is the element-space coherent tracker of one beamforming tile of
+a flat-panel satcom terminal. A 256-element panel uses sixteen tiles, each
+with sixteen elements and one tracker. The demodulator on the combined beam
+reports where each frame header lies in the sample stream. From that report
+the top rebuilds the known header and pilot symbols, and four identical
+partitions of four elements each correlate their buffered samples against
+them. The top normalizes the sixteen smoothed correlations into conjugate
+weights and holds them on its north pins for the beamformer.
+
+The block is built in IHP SG13G2 at 115.2 MHz. This page is the
+specification of its structure, sizes, clocks and budgets. The pins,
+registers and arithmetic are specified in the interface page, and the
+corrections that the plan received before design work are listed in the
+design review page.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Supply
+     - Sign-off configuration
+   * - top
+     - ``organdy_trk``
+     - 1
+     - VDD, always on
+     - ``signoff/organdy_trk.toml``
+   * - partition
+     - ``trk_part``
+     - ``u_part0`` to ``u_part3``
+     - VDD_TRK, switched off chip
+     - ``signoff/trk_part.toml``
+
+The partition is hardened once and placed four times. The top holds the
+reference generator, the window scheduler, the normalizer, the weight
+registers, the APB slave, the power sequencer, the clamps and the transmit
+pass-through.
+
+Data flow
+~~~~~~~~~
+
+1. The DDC bank sends one 8-bit I/Q sample per element per sample time, four
+   beats a sample time, one element of each partition per beat. The top
+   counts sample times and forwards each partition its 16 bits, the beat
+   number and the buffer row.
+2. Each partition packs four beats into a 64-bit row of its 512x64 SRAM,
+   which holds 256 symbols at two samples per symbol. Three cycles in four
+   are free for reads.
+3. The estimate stream gives each header's sample position, carrier offset
+   and phase, timing fraction and PLS code. The scheduler turns each frame
+   into a header window and one window for each pilot block, and reads each
+   window's rows from all four partitions in lockstep.
+4. The reference generator rebuilds the header and the scrambled pilots and
+   rotates them with a 20-bit NCO. It is stepped to each window's symbol
+   offset in the idle time between windows.
+5. Each partition interpolates its rows to the symbol instants with a Farrow
+   filter, multiplies by the conjugate reference and sums over the window.
+   A 64-block running sum, whose history is kept in a 256x32 SRAM, smooths
+   the block sums. The partition sends the four running sums and their
+   energy.
+6. The normalizer adds the four energies, takes one reciprocal square root
+   and scales the sixteen sums into 10-bit weights.
+
+Units and size
+~~~~~~~~~~~~~~
+
+Cells are counted at the first synthesis, by unit, in the runs table. The
+interpolator's tap count (``TAPS`` in ``rtl/trk_pkg.sv``) is then chosen
+within 2 to 6 to come nearest 16,000 cells a partition. It does not change
+the throughput.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Planned cells
+   * - Farrow interpolator (4 taps)
+     - partition
+     - 6,500
+   * - correlator, block accumulators, energy
+     - partition
+     - 4,000
+   * - smoother and history SRAM
+     - partition
+     - 1,500
+   * - sample packer, buffer, read path
+     - partition
+     - 1,500
+   * - port registers, clock gates, control
+     - partition
+     - 2,500
+   * - reference generator
+     - top
+     - 3,000
+   * - window scheduler, estimate input, slip check
+     - top
+     - 1,300
+   * - normalizer
+     - top
+     - 3,700
+   * - weight registers, transmit pass-through
+     - top
+     - 1,500
+   * - APB slave, clock crossing, registers, sequencer
+     - top
+     - 1,500
+   * - clamps and sample distribution
+     - top
+     - 1,000
+
+That is 16,000 cells a partition and 12,000 in the top, 76,000 as placed and
+28,000 unique. The locked limits allow twice the planned count at each level.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+     - Reset
+   * - ``clk``
+     - 115.2 MHz (8.680 ns), four times the element sample rate
+     - top and partitions
+     - ``rst_n``
+   * - ``pclk``
+     - 50 MHz (20 ns), asynchronous to ``clk``
+     - APB slave
+     - ``presetn``
+
+Every register of the partitions and of the top's datapath runs on ``clk``.
+Only the APB slave runs on ``pclk``. The crossing between them is a
+four-phase request and acknowledge handshake through two-flop synchronizers,
+with held address, data and read data. The power-good input, the resets and
+the power request are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Level
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - top and partition
+     - ``clk`` 8.680 ns, ``pclk`` 20 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``trk_off``
+     - top
+     - as ``func``
+     - clamps closed by the isolation register
+   * - ``shift``
+     - top and partition
+     - every clock 40 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV derates and
+0.3 ns uncertainty. Hold is timed at the slow and the fast corner with
+0.05 ns.
+
+Ports and budgets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Clock
+     - Budget outside the block
+   * - ``tx_in_*``, ``tx_out_*``
+     - west, east
+     - clk
+     - 4.3 ns in and out
+   * - ``smp_*``
+     - south
+     - clk
+     - 3.5 ns in
+   * - ``wgt_*``
+     - north
+     - clk
+     - 3.9 ns out
+   * - ``est_*``
+     - east
+     - clk
+     - 4.6 ns in, and out on ``est_ready``
+   * - ``apb_*``
+     - east
+     - pclk
+     - 8 ns in and out
+   * - ``trk_pwr_req``, ``trk_pwr_good``
+     - east
+     - none
+     - asynchronous
+   * - ``scan_*``, ``test_mode``
+     - south
+     - clk or pclk
+     - 50% of the 40 ns shift period
+
+Every input is driven by ``sg13g2_buf_4`` and every output loads 15 fF. Every
+port is registered inside the block, so the outside budget leaves 8.680 -
+4.3 - 0.3 = 4.1 ns for the pin-to-register path in the worst case, the
+transmit bus.
+
+Every partition port is registered on both sides of the partition's edge.
+The partition's own budgets give the top most of a cycle for its wires: an
+input arrives 5.5 ns after the clock at the partition pin, and an output may
+take 5.5 ns outside. That leaves the partition 8.680 - 5.5 - 0.3 = 2.88 ns
+between its pin and its port register, and the top 5.5 ns for a register,
+a repeater and a wire across half the block.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Split
+   * - estimate accepted at the east pins to the first buffer read in every
+       partition
+     - 8 cycles
+     - top 5 (input register, scheduler, read register, repeater), partition
+       2 (port register, SRAM), 1 for a write beat
+   * - last pilot row read to ``wgt_update`` at the north pins
+     - 48 cycles
+     - partition 24 (to ``acc_valid`` at its pins with the energy), top 22
+       (clamp, capture, normalizer, weight register), 2 in reserve
+
+Both bounds hold without contention from another window. The testbench
+measures them on every uncontended window of its sustained run.
+
+Buffer margin
+~~~~~~~~~~~~~
+
+The 512-row buffer holds 256 symbols. A header window spans 2(90 - 1) + T =
+182 rows at four taps. The demodulator reports a header within 60 symbols of
+its last symbol, so its oldest row is at most 120 + 182 = 302 sample times old
+when the report arrives. Reading the window at three rows in four cycles
+takes 243 cycles, in which 61 more sample times are written. A window whose
+oldest row is at most 500 sample times old is therefore read before any of
+its rows is overwritten, because the read runs ahead of the write by two
+rows every four cycles from the first row on. The scheduler drops older
+windows (rule 3 of the interface page).
+
+Power domains
+-------------
+
+The four partitions form VDD_TRK. An off-chip load switch cuts this rail while
+the terminal holds its weights. The top stays on VDD: weight registers,
+reference generator, scheduler, APB, sequencer and the transmit pass-through.
+VSS is shared.
+
+Every partition output passes an AND clamp (``trk_clamp``, on
+``sg13g2_and2_1``) in the top before it meets VDD logic. No partition output is
+active low, so no OR clamp is needed. The clamp is the first cell on each such
+net, and the flow marks those nets don't-touch and places the clamps next to
+the partition pins. The clamp enable is the isolation register gated by the
+raw ``trk_pwr_good`` pin, so an unplanned loss closes the clamps within gate
+delays. That path is an asynchronous input with a maximum-delay bound.
+
+``upf/organdy_trk.upf`` declares VDD, VDD_TRK and VSS, the two domains and
+the isolation that the RTL already contains.
+
+Floorplan
+---------
+
+The outline is about twice as wide as tall, set by the neighbours: the
+transmit beamformer to the west and east, the beamformer to the north and
+the DDC bank to the south.
+
+.. code-block:: text
+
+    north: wgt_* pins over the spine          VDD, VSS, VDD_TRK taps (TopMetal2)
+   +-----------+---------------------+-----------+
+   | u_part0   |                     | u_part1   |
+   |  (NW, R0) |   spine: normalizer,|  (NE, MY) |
+   +-----------+   weights, ref gen, +-----------+  <- tx_out_*, est_*, apb_*
+   tx_in_* ->  W-E channel: transmit pass-through    trk_pwr_* on the east edge
+   +-----------+   scheduler, APB    +-----------+
+   | u_part2   |                     | u_part3   |
+   |  (SW, MX) |   sample registers  | (SE, R180)|
+   +-----------+---------------------+-----------+
+    south: smp_*, clk, rst_n, scan pins at the spine's south end
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+A partition places about 16,000 cells at 20 um^2 each, to allow for scan
+flops, SRAM hold buffers, the clock tree and repair, which is 320,000 um^2.
+Its SRAMs add 784.48 x 191.34 + 416.64 x 118.78 = 199,590 um^2. At 52%
+utilization, macros included, the core is 999,000 um^2, which at 1.2:1 is
+about 1,100 by 915 um. The final outline is derived from the placed area so
+that the finished partition stands at 52%.
+
+The two SRAMs do not fit along one edge (784 + 417 um against 1,100 um less
+the halos). In the master, ``u_part0``, the 512x64 lies along the outer north
+edge in R0 with its pins facing south into the logic, and the 256x32 lies
+along the south edge, flipped so its pins face north. The ports are on the
+east edge, which faces the spine. The other three partitions are mirrored
+copies, so every partition's ports face the spine and its 512x64 lies on the
+block's outer edge.
+
+A partition routes signals on Metal1 to Metal5 and carries its grid on Metal5
+and TopMetal1, with Metal5 straps over its SRAMs, whose supply pins run on
+Metal4. Its supply pins are on TopMetal1.
+
+Block outline
+~~~~~~~~~~~~~
+
+Two partitions and the channel between them set the height: 2 x 915 um plus
+a 270 um channel is 2,100 um. At 2:1 the block is 4,200 um wide, which leaves
+a 2,000 um spine between the partition columns. The spine holds all top
+logic near its centre, so that the broadcast and gather paths to the four
+partitions are of equal length. No top signal crosses a partition: the
+transmit bus runs in the channel, the weights leave from the spine's north
+end and the samples enter at its south end. The transmit pins sit in the
+channel's mouths at positions fixed in ``flow/pins.tcl``.
+
+The top routes signals up to TopMetal1 and uses TopMetal2 for power only.
+Each of VDD, VDD_TRK and VSS enters at four TopMetal2 taps, two on the north
+edge and two on the south. The VDD_TRK and VSS taps sit over the partitions,
+and the VDD taps at the spine's ends. Each supply is one mesh in the top's
+own TopMetal1 and TopMetal2, never joined only through a partition's metal.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 2% (24 mV) at 1.25 times the power of the sustained
+tracking run. Static drop scales with current, so that is 1.6% at the run's
+own power, which sign-off simulates. The drops of the two levels add, so the
+budget is split equally: 0.8% from the block's taps to the partition pins,
+and 0.8% from the partition pins to its cells. Both limits files carry 0.8%.
+
+Test
+----
+
+Scan shifts at 25 MHz. Chains never cross a domain or a clock: four chains
+of equal length in each partition, two on ``clk`` in the top and one on
+``pclk``, nineteen in all. In ``test_mode`` the clock gates are open, the
+reset synchronizers are bypassed, the clamps are open, the partition reset
+follows the ``rst_n`` pin and ``trk_pwr_req`` is held high, so that the
+sequencer's own scan flops cannot disturb a shift.
+
+Verification
+------------
+
+The reference model in ``model/`` is the executable form of the interface
+page. Its case generator writes the test cases in ``tests/cases/``. The
+testbench in ``tb/`` plays them against the block, compares every weight
+update with the model and measures the throughput and latency figures that
+the locked goals read. The partitions are tested where they stand, by the
+top's bench.
