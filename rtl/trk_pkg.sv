@@ -2,7 +2,7 @@
 package trk_pkg;
 
   // Interpolator taps, 2 to 6
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
 
   // Taps left of the symbol instant's sample
   localparam int TAPS_LEFT = (TAPS - 1) / 2;

@@ -1,0 +1,85 @@
+// Sample packer and buffer read path
+module trk_part_buffer
+  import trk_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           test_mode,
+  input  logic                           smp_valid,
+  input  logic [1:0]                     smp_beat,
+  input  logic [15:0]                    smp_data,
+  input  logic [ROW_BITS-1:0]            smp_row,
+  input  logic                           rd_en,
+  input  logic [ROW_BITS-1:0]            rd_row,
+  output logic [TAPS-1:0][63:0]          rows
+);
+
+  logic [1:0]  beats_seen;
+  logic [47:0] group_data;
+  logic        row_write;
+  logic        read_pending;
+  logic        rows_clk;
+  logic [63:0] read_data;
+
+  // Count beats of the group
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_seen <= 2'd0;
+    end else if (smp_valid && smp_beat == beats_seen) begin
+      beats_seen <= beats_seen + 2'd1;
+    end else if (smp_valid && smp_beat == 2'd0) begin
+      beats_seen <= 2'd1;
+    end else begin
+      beats_seen <= 2'd0;
+    end
+  end
+
+  // Shift in beats unconditionally. A row is written only after four beats in four cycles, so beats 0 to 2 are
+  // then the last three shifted in.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_data <= 48'd0;
+    end else begin
+      group_data <= {smp_data, group_data[47:16]};
+    end
+  end
+
+  // Write complete groups only
+  assign row_write = smp_valid && smp_beat == 2'd3 && beats_seen == 2'd3;
+
+  // Buffer the rows
+  trk_sram_512x64 u_sram (
+    .clk       (clk),
+    .enable    (row_write || rd_en),
+    .write     (row_write),
+    .address   (row_write ? smp_row : rd_row),
+    .write_data({smp_data, group_data}),
+    .read_data (read_data)
+  );
+
+  // Mark arriving read data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= rd_en;
+    end
+  end
+
+  trk_clock_gate u_rows_gate (
+    .clk      (clk),
+    .enable   (read_pending),
+    .test_mode(test_mode),
+    .gated_clk(rows_clk)
+  );
+
+  // Keep the last rows read
+  always_ff @(posedge rows_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows <= '0;
+    end else begin
+      rows <= {read_data, rows[TAPS-1:1]};
+    end
+  end
+
+endmodule
