@@ -1,0 +1,1 @@
+# Organdy-TRK reference model
