@@ -1,0 +1,213 @@
+# Organdy-TRK build and checks
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+PDK_ROOT ?= /opt/pdk
+SIGNOFF ?= signoff
+SIGNOFF_SDC_DIR ?= /opt/signoff
+export PDK_ROOT THREADS SIGNOFF_SDC_DIR
+
+# Kit views at the slow corner
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CELL_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBERTY := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
+LIBERTY := $(CELL_LIBERTY) $(SRAM_LIBERTY)
+LEF := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+
+# Design sources, as the designs' descriptions list them
+TOP := organdy_trk
+PART := trk_part
+TOP_FILES := $(shell python3 scripts/design_files.py design.json)
+PART_FILES := $(shell python3 scripts/design_files.py designs/$(PART).json)
+
+# Build folders and results
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+CHECK_DIR := $(BUILD)/check
+TOP_NETLIST := $(SYNTH_DIR)/$(TOP)/synth.v
+PART_NETLIST := $(SYNTH_DIR)/$(PART)/synth.v
+
+# Physical flow, whose scripts stand in flow/
+PART_PLACED := $(PNR_DIR)/$(PART)/5_place.def
+TOP_PLACED := $(PNR_DIR)/$(TOP)/5_place.def
+PART_VIEWS := $(PNR_DIR)/$(PART)/$(PART).lef $(PNR_DIR)/$(PART)/$(PART)_slow.lib
+
+.PHONY: all synth-part synth-top cells taps lint bench place-part place-top check-placed check-floorplan \
+  check-taps equiv-part equiv-placed early early-part early-top ci clean FORCE
+
+all: synth-part synth-top cells
+
+# Synthesis of one level: name, sources, black boxes
+define synth_level
+$(SYNTH_DIR)/$(1)/inputs.sha256: FORCE
+	@scripts/stamp $$@ --text "$$(TOOL_VERSIONS) $(3) $(LIBERTY) $(LEF)" $(2) $$(wildcard constraints/$(1)/*.sdc) \
+	  $(SYNTH_SCRIPT) tools/tools.mk
+
+$(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
+	@echo "synthesis: $(1)"
+	@rm -rf $$(@D)/stages $$@ && mkdir -p $$(@D)
+	@SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=constraints/$(1)/func.sdc SYNTH_BLACKBOXES="$(3)" \
+	  SYNTH_OUT=$$(@D) SYNTH_LIBERTY="$(LIBERTY)" SYNTH_LEF="$(LEF)" \
+	  $(SYNTH_RUN) >$$(@D)/synth.log 2>&1 || { tail -n 30 $$(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $$(@D)/results.txt
+
+$(SYNTH_DIR)/$(1)/by_module/by_module.v: $(SYNTH_DIR)/$(1)/inputs.sha256
+	@echo "synthesis by module: $(1)"
+	@rm -f $$@ && mkdir -p $$(@D)
+	@SYNTH_BY_MODULE=1 SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=constraints/$(1)/func.sdc \
+	  SYNTH_BLACKBOXES="$(3)" SYNTH_OUT=$$(@D) SYNTH_LIBERTY="$(LIBERTY)" SYNTH_LEF="$(LEF)" \
+	  $(SYNTH_RUN) >$$(@D)/synth.log 2>&1 || { tail -n 30 $$(@D)/synth.log; exit 1; }
+endef
+
+$(eval $(call synth_level,$(PART),$(PART_FILES),))
+$(eval $(call synth_level,$(TOP),$(TOP_FILES),$(PART)))
+
+synth-part: $(PART_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# Cell counts by unit and level
+$(SYNTH_DIR)/cells.rst: $(SYNTH_DIR)/$(PART)/by_module/by_module.v $(SYNTH_DIR)/$(TOP)/by_module/by_module.v \
+  scripts/count_cells.py
+	@python3 scripts/count_cells.py --part $(word 1,$^) --top $(word 2,$^) --copies 4 -o $@ >/dev/null
+
+cells: $(SYNTH_DIR)/cells.rst
+	@cat $<
+
+# Partition size at each tap count, from a copy of the RTL
+TAPS_DIR := $(SYNTH_DIR)/taps
+TAP_COUNTS := 2 3 4 5 6
+
+$(TAPS_DIR)/%/by_module.v: $(SYNTH_DIR)/$(PART)/inputs.sha256
+	@echo "synthesis by module: $(PART) with TAPS = $*"
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl
+	@cp $(PART_FILES) $(@D)/rtl/
+	@sed -i -E 's/(localparam int TAPS = )[0-9]+;/\1$*;/' $(@D)/rtl/trk_pkg.sv
+	@SYNTH_BY_MODULE=1 SYNTH_TOP=$(PART) SYNTH_FILES="$(addprefix $(@D)/rtl/,$(notdir $(PART_FILES)))" \
+	  SYNTH_SDC=constraints/$(PART)/func.sdc SYNTH_BLACKBOXES= SYNTH_OUT=$(@D) \
+	  SYNTH_LIBERTY="$(LIBERTY)" SYNTH_LEF="$(LEF)" \
+	  $(SYNTH_RUN) >$(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+
+$(TAPS_DIR)/taps.rst: $(foreach taps,$(TAP_COUNTS),$(TAPS_DIR)/$(taps)/by_module.v) scripts/count_cells.py
+	@python3 scripts/count_cells.py --target 16000 -o $@ \
+	  --sweep $(foreach taps,$(TAP_COUNTS),$(taps)=$(TAPS_DIR)/$(taps)/by_module.v) >/dev/null
+
+taps: $(TAPS_DIR)/taps.rst
+	@cat $<
+
+# Lint, with the kit's cells as boxes
+$(BUILD)/lint/cells.v: $(CELL_LIBERTY) scripts/cell_stubs.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_stubs.py $(CELL_LIBERTY) -o $@
+
+lint: $(BUILD)/lint/cells.v
+	@echo "lint: $(TOP)"
+	@$(SYNTH_LINT) --top $(TOP) --empty-blackboxes --ours $< $(foreach model,$(SRAM_MODELS),--ours $(model)) \
+	  --lists $(BUILD)/lint/ $(TOP_FILES)
+
+# Testbench, through sign-off's own checks
+bench:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only design,bench --out $(BUILD)/bench/$(TOP)
+
+# Placement of one level: name, netlist, views of the level below
+define place_level
+$(PNR_DIR)/$(1)/inputs.sha256: FORCE
+	@scripts/stamp $$@ --text "$$(TOOL_VERSIONS) $(LIBERTY) $(LEF)" $(2) $$(wildcard constraints/$(1)/*.sdc) \
+	  $$(wildcard flow/*.tcl flow/$(1)/*.tcl) $(3)
+
+$(PNR_DIR)/$(1)/place.done: $(PNR_DIR)/$(1)/inputs.sha256 $(2)
+	@echo "placement: $(1)"
+	@rm -f $$@ && mkdir -p $$(@D)
+	@NETLIST=$(2) SDC=constraints/$(1)/func.sdc OUT=$$(@D) PART_LEF=$(word 1,$(PART_VIEWS)) \
+	  PART_LIB=$(word 2,$(PART_VIEWS)) $(PNR_RUN) -log $$(@D)/place.log flow/$(1)/run_place.tcl >/dev/null \
+	  || { tail -n 30 $$(@D)/place.log; exit 1; }
+	@date -u >$$@
+endef
+
+$(eval $(call place_level,$(PART),$(PART_NETLIST),))
+$(eval $(call place_level,$(TOP),$(TOP_NETLIST),$(PART_VIEWS)))
+
+place-part: $(PNR_DIR)/$(PART)/place.done
+place-top: $(PNR_DIR)/$(TOP)/place.done
+
+# Netlist of the placed partition, with the buffers that placement added
+PART_PLACED_NETLIST := $(PNR_DIR)/$(PART)/5_place.v
+
+$(PART_PLACED_NETLIST): $(PNR_DIR)/$(PART)/place.done scripts/write_netlist.tcl
+	@NETLIST_LEF="$(LEF)" NETLIST_DEF=$(PART_PLACED) NETLIST_OUT=$@ \
+	  $(PNR_RUN) -log $(@D)/5_place_netlist.log scripts/write_netlist.tcl >/dev/null
+
+# Legal macros, joined supplies and whole constraints on the placed partition
+check-placed: $(PNR_DIR)/$(PART)/place.done
+	@echo "placed check: $(PART)"
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_LEF="$(LEF)" CHECK_LIBERTY="$(LIBERTY)" CHECK_DEF=$(PART_PLACED) CHECK_SDC=constraints/$(PART)/func.sdc \
+	  CHECK_REPORT=$(CHECK_DIR)/$(PART).txt $(PNR_RUN) -log $(CHECK_DIR)/$(PART).log scripts/check_placed.tcl >/dev/null \
+	  || { grep -E "^(FAULT|Error)" $(CHECK_DIR)/$(PART).log; exit 1; }
+	@grep -E "^(constraints|timing|macros|supplies|placed block check)" $(CHECK_DIR)/$(PART).log
+
+# Floorplan and scan settings of the placed partition
+check-floorplan: $(PNR_DIR)/$(PART)/place.done
+	@echo "floorplan check: $(PART)"
+	@mkdir -p $(CHECK_DIR)
+	@LEVEL=$(PART) DEF=$(PART_PLACED) $(PNR_RUN) -log $(CHECK_DIR)/$(PART)_floorplan.log flow/check_floorplan.tcl \
+	  >/dev/null || { grep -E "^(FAIL|Error)" $(CHECK_DIR)/$(PART)_floorplan.log; exit 1; }
+	@grep -E "^(NOTE|[0-9]+ passed)" $(CHECK_DIR)/$(PART)_floorplan.log
+
+# Supply sources of the top's configuration against the taps of its layout
+check-taps: $(PNR_DIR)/$(TOP)/place.done
+	python3 scripts/check_taps.py signoff/$(TOP).toml $(TOP_PLACED)
+
+# Equivalence of the partition's netlist with its RTL
+EQUIV_DIR ?= $(BUILD)/equiv/$(PART)
+PART_EQUIV_NETLIST ?= $(PART_NETLIST)
+
+$(EQUIV_DIR)/inputs.sha256: FORCE
+	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(LIBERTY)" $(PART_EQUIV_NETLIST) $(SYNTH_DIR)/$(PART)/stages \
+	  $(PART_FILES) $(EQUIV_SCRIPT)
+
+$(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256 $(PART_EQUIV_NETLIST)
+	@rm -f $@
+	@EQ_TOP=$(PART) EQ_FILES="$(PART_FILES)" EQ_BOXES="$(SRAMS)" EQ_NETLIST=$(PART_EQUIV_NETLIST) \
+	  EQ_STAGES=$(SYNTH_DIR)/$(PART)/stages EQ_WORK=$(EQUIV_DIR)/run EQ_LIBERTY="$(LIBERTY)" EQ_CLOCKS=clk \
+	  EQ_CONSTANTS="scan_en=0 test_mode=0" EQ_REMOVE_PORTS=scan_out $(EQUIV_RUN)
+	@date -u >$@
+
+equiv-part: $(EQUIV_DIR)/equivalent
+
+equiv-placed: $(PART_PLACED_NETLIST)
+	@$(MAKE) --no-print-directory equiv-part PART_EQUIV_NETLIST=$(PART_PLACED_NETLIST) \
+	  EQUIV_DIR=$(BUILD)/equiv/$(PART)_placed
+
+# Constraints of every level before routing, the partition on its placement once there is one
+early: early-part early-top
+
+early-part: $(PART_NETLIST)
+	$(SIGNOFF) run signoff/$(PART).toml -j $(THREADS) --early $(if $(wildcard $(PART_PLACED)),$(PART_PLACED),$(PART_NETLIST))
+
+# The placed partition brings its slow view alone, which then stands at every corner
+PART_SLOW_VIEW := $(word 2,$(PART_VIEWS))
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_NETLIST) $(if $(wildcard $(PART_SLOW_VIEW)),\
+	  -D part_typical_lib=$(PART_SLOW_VIEW) -D part_fast_lib=$(PART_SLOW_VIEW))
+
+# Continuous integration
+ci:
+	@bash scripts/ci.sh
+
+clean:
+	rm -rf $(SYNTH_DIR) $(CHECK_DIR) $(BUILD)/equiv $(BUILD)/bench $(BUILD)/lint $(BUILD)/ci
+
+FORCE:

@@ -1,0 +1,113 @@
+include = "signoff/organdy_trk.limits.toml"
+design = "design.json"
+
+# Views of the placed partition
+# Before the partition has views of every corner, an early run points the
+# typical and fast ones at the slow view.
+[vars]
+part_views = "build/pnr/trk_part"
+part_slow_lib = "build/pnr/trk_part/trk_part_slow.lib"
+part_typical_lib = "build/pnr/trk_part/trk_part_typ.lib"
+part_fast_lib = "build/pnr/trk_part/trk_part_fast.lib"
+
+[files]
+synth = "build/synth/organdy_trk/synth.v"
+def = "build/pnr/organdy_trk/final.def"
+gds = "build/pnr/organdy_trk/final.gds"
+
+# Kit views that the layout is made with
+# The layout takes its technology and cell LEF from the kit itself, whose via
+# rules and TopMetal1 pitch differ from the flow platform's copy.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/organdy_trk/func.sdc"]
+
+[[mode]]
+name = "trk_off"
+sdc = ["constraints/organdy_trk/trk_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/organdy_trk/shift.sdc"]
+
+# Partitions and their SRAMs
+[[macro]]
+name = "trk_part"
+lef = "$part_views/trk_part.lef"
+gds = "$part_views/final.gds"
+lib = { slow = "$part_slow_lib", typical = "$part_typical_lib", fast = "$part_fast_lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first placement, and until then the RTL ties the scan outputs low"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so that the tester drives every reset pin from rst_n and presetn"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both resets are asserted at once and released through two-flop synchronizers in their own domains, rst_n into pclk as well"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q", "u_apb.u_clk_side.acknowledge_q"]
+reason = "four-phase request into clk and its acknowledge into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr_q", "u_apb.request_wdata_q", "u_apb.request_write_q"]
+reason = "held while the request is up, captured at the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_clk_side.data_q", "u_apb.u_clk_side.error_q"]
+reason = "held from before the acknowledge rises, captured at the synchronized acknowledge"
+
+# Partition scan outputs
+[[crossing]]
+scheme = "static"
+from = ["u_part*.scan_out"]
+to = ["scan_out"]
+reason = "each partition ties its scan outputs low until its chains are stitched, so its timing view gives them no clock"
+
+# Power-good
+[[crossing]]
+scheme = "synchroniser"
+from = ["trk_pwr_good"]
+to = ["u_pwrseq.u_power_good_sync.meta_q"]
+reason = "the sequencer reads power-good through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trk_pwr_good"]
+reason = "the pin closes the clamps through gates alone and sets the power-loss latch at once, and the normalizer discards a result captured around a loss"
+
+# Supply taps
+# Each rail enters at four TopMetal2 taps, two on the north edge and two on
+# the south, on its outermost strap. VDD sits at the spine's ends, and VDD_TRK
+# and VSS over the partitions.
+[power]
+sources.VDD = [["TopMetal2", 1800.0, 2051.24], ["TopMetal2", 2400.0, 2051.24], ["TopMetal2", 1800.0, 62.24], ["TopMetal2", 2400.0, 62.24]]
+sources.VDD_TRK = [["TopMetal2", 489.2, 2064.24], ["TopMetal2", 3510.8, 2064.24], ["TopMetal2", 489.2, 36.24], ["TopMetal2", 3510.8, 36.24]]
+sources.VSS = [["TopMetal2", 689.2, 2038.24], ["TopMetal2", 3710.8, 2038.24], ["TopMetal2", 689.2, 49.24], ["TopMetal2", 3710.8, 49.24]]
