@@ -1,0 +1,92 @@
+# Layout settings
+
+# Kit
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set cell_slow_lib $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_lefs {}
+set sram_slow_libs {}
+foreach master $sram_masters {
+  lappend sram_lefs $kit_ref/sg13g2_sram/lef/$master.lef
+  lappend sram_slow_libs $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# Cells kept from repair
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+  sg13g2_fill_* sg13g2_decap_*}
+
+# Wire estimates, from the kit's fitted values
+proc set_kit_rc {} {
+  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  set_layer_rc -via Via1 -resistance 2.0E-3
+  set_layer_rc -via Via2 -resistance 2.0E-3
+  set_layer_rc -via Via3 -resistance 2.0E-3
+  set_layer_rc -via Via4 -resistance 2.0E-3
+  set_layer_rc -via TopVia1 -resistance 0.4E-3
+  set_layer_rc -via TopVia2 -resistance 0.22E-3
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+}
+
+# Tracks on the cells' grid
+# The kit's pitches put vertical tracks on the 0.48 um sites and horizontal ones on the
+# 0.42 um ninths of a row, which the cells' pins follow.
+proc make_kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Partition floorplan
+# The core's corner lies on the 0.48 um sites in x and on whole rows in y, which keeps rows and
+# tracks in step.
+set part_utilization 0.52
+set part_utilization_tolerance 0.02
+set part_aspect 1.2
+set part_aspect_tolerance 0.05
+# Placed over synthesized cell area, measured on the last placement. Update it when the
+# placed utilization leaves the tolerance.
+set part_place_growth 1.04
+set part_core_margin {6.72 7.56}
+set part_sram_halo {10.0 20.0}
+set part_port_side east
+set part_pin_layers {Metal3 Metal5}
+
+# Top floorplan
+# The margin of 30.24 um is whole sites and whole rows at once, and leaves the ports room to enter.
+set top_die {4200.0 2100.0}
+set top_aspect 2.0
+set top_aspect_tolerance 0.1
+set top_core_margin 30.24
+set top_part_halo 10.0
+set top_channel_min 160.0
+set top_tap_reach 80.0
+set top_channel_mouth 120.0
+
+# Routing layers
+set part_signal_layers Metal2-Metal5
+set part_max_signal_layer Metal5
+set part_supply_pin_layer TopMetal1
+set top_signal_layers Metal2-TopMetal1
+set top_max_signal_layer TopMetal1
+set top_supply_layer TopMetal2
+
+# Global routing adjustments
+# Metal2 is kept free for the cells' pin access, which halves detailed routing time.
+set part_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set top_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Placement
+set part_place_density 0.60
+set top_place_density 0.65
