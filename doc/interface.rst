@@ -166,7 +166,8 @@ No port accepts a transfer while the logic behind it is in reset:
 while ``presetn`` is low. The first cycle after a reset ends is an ordinary
 cycle: an estimate offered at the first edge at which ``est_ready`` is high
 is taken, and an APB access that starts in the first ``pclk`` cycle after
-``presetn`` rises completes normally.
+``presetn`` rises completes normally. The APB requester is reset by
+``presetn`` too, so that an access cut by ``presetn`` is not offered again.
 
 Sample stream
 -------------
@@ -179,8 +180,10 @@ every cycle. Element e of the block is element ``e mod 4`` of partition
 ``e / 4``.
 
 The stream *starts* at the first beat with ``smp_valid`` high after a cycle
-with ``smp_valid`` low, or after the block leaves reset. That beat is element
-0 and sample time 0. The top counts sample times in a 24-bit counter C that
+with ``smp_valid`` low. That beat is element 0 and sample time 0. The block
+samples ``smp_valid`` while ``rst_n`` is low too, so a stream that the DDC
+bank holds low during the reset starts at its first beat afterwards, and a
+stream that runs on through a reset does not start until its next restart. The top counts sample times in a 24-bit counter C that
 wraps, and a sample time is *complete* once its fourth beat has been accepted.
 A stream that stops in the middle of a sample time leaves that sample
 incomplete, and it is never read. Any cycle with ``smp_valid`` low followed by
@@ -272,7 +275,7 @@ Windows
 
 Each frame gives one header window (d = 0, N = 90 symbols) and one pilot
 window for each pilot block (d = 1476 k + 54, N = 36). With the interpolator's
-tap count T (``TAPS``, 4 in this release) and L = floor((T - 1) / 2), a window
+tap count T (``TAPS``, 3 in this release) and L = floor((T - 1) / 2), a window
 reads the rows of sample times ``start = position + 2d - L`` to ``end = position
 + 2(d + N - 1) + T - 1 - L``, that is 2(N - 1) + T consecutive rows.
 
@@ -283,24 +286,35 @@ rules:
 1. An accepted estimate opens a new frame and cancels the windows still due
    for the previous one. The header window is due at once, the pilot windows
    in order of k.
-2. A window is read once all its rows are complete (``end < C``) and the
-   reference generator stands at its symbol d.
+2. A window is read once all its rows are complete and the reference
+   generator stands at its symbol d. The rows are complete when ``C -
+   start`` modulo 2^24 lies between 2(N - 1) + T and 2^23 - 1.
 3. At its start a window is dropped and counted (``WIN_DROP``) when its
    oldest row is more than 500 sample times old (``C - start > 500``, modulo
    2^24), when one of its rows was written before the partitions' last
    power-up or before the stream's last start, or when a pilot window is due
-   while the scrambling code is loading.
+   while the scrambling code is loading. Rule 3 is checked with C as it
+   stands in the cycle in which the scheduler decides to start the window.
+   A sample time counts as written after a power-up when the sequencer was
+   in ``UP`` for all four of its beats, and such sample times are counted
+   since the stream's last start. When a code load ends while a frame is
+   open, the reference generator starts again from the frame's symbol 0
+   with the new code and steps to the next window.
 4. While a window is read, the scheduler reads one row in every cycle but the
    one in which it drives a fourth beat to the partitions, so three rows in
    four cycles at full stream.
 
 An estimate is held in a one-entry register. ``est_ready`` is high while that
-register is empty and the clk domain is out of reset. The entry is taken when
-no window is being read, so an estimate that arrives during a window waits
-until that window's last row has been read. An estimate that arrives while
-the partitions are off or powering up is taken and dropped, and counted in
-``HDR_DROP_OFF``. Until the stream has started after a reset, estimates are
-taken and dropped, and counted in ``HDR_DROP_STREAM``.
+register is empty and the clk domain is out of reset. The entry is taken, at
+the earliest in the cycle after its acceptance, when no window is being read
+and no restart or ``abandon`` falls in that cycle, so an estimate that
+arrives during a window waits until that window's last row has been read. It
+is then dropped and counted in ``HDR_DROP_STREAM`` if the stream has not
+started since the reset, else dropped and counted in ``HDR_DROP_OFF`` if the
+partitions are not up, else it opens a frame and is counted in
+``HDR_ACCEPT``. A restart drops an estimate still in the register and counts
+it in ``HDR_DROP_STREAM``. The windows of a frame that a new estimate
+replaces are cancelled without a count.
 
 The demodulator reports a header within 60 symbols (120 sample times) of its
 last symbol. Such a header window is at most 120 + 180 + T sample times old
@@ -314,8 +328,9 @@ the estimate was accepted.
 Timing slips
 ~~~~~~~~~~~~
 
-When a frame of known length follows another header since the stream's start,
-the scheduler compares ``4096 position + mu`` of the new header with that of
+The previous header is the last estimate taken since the stream's last
+start, whether it opened a frame or was counted in ``HDR_DROP_OFF``. When a
+frame of known length follows such a header, the scheduler compares ``4096 position + mu`` of the new header with that of
 the previous one plus 8192 times the previous frame's length in symbols. A
 difference of more than 512 (1/8 sample) either way, taken modulo 2^36,
 increments ``SLIP``. The new frame is read as usual.
@@ -466,8 +481,10 @@ Smoother
   partition reads the entry that is about to be overwritten, writes the new
   one, and updates the 22-bit running sum ``S = S + B - B_old``, where B_old
   is zero until 64 blocks have been written since the partition's reset. The
-  block index and the fill counter then advance. S is exact: the sum of 64
-  block sums always fits 22 bits.
+  block index and the fill counter then advance. S is computed modulo 2^22,
+  and the result is exact because the sum of 64 block sums always fits 22
+  bits. ``acc_data`` and ``acc_energy`` stay constant from one ``acc_valid``
+  to the next.
 
 Energy
   ``acc_energy = sum over k of (S_I(k)^2 + S_Q(k)^2)``, exact in 48 bits.
@@ -497,9 +514,16 @@ except a reset. Without contention, ``wgt_update`` is seen high by the
 beamformer at most 48 edges after the edge at which the buffers sample the
 read of a window's last row.
 
-A result is discarded, and counted in ``RESULT_CANCEL``, when the four
-``acc_valid`` differ, or when a loss of power-good or a closed clamp is seen
-in any cycle from the result's capture to its commit. An APB weight load
+A result is captured in the cycle in which all four ``acc_valid`` are high.
+Its weights are committed 20 cycles later, and ``wgt_update`` is high 21
+cycles after the capture. A result is discarded, and counted in
+``RESULT_CANCEL``, when the four ``acc_valid`` differ (once for each such
+cycle), when a loss of power-good or a closed clamp is seen in any cycle from
+the result's capture to its commit, both included, or when another
+``acc_valid`` arrives while it is in flight. The normalizer reads the
+running sums from the partitions' held outputs while a result is in flight,
+which the partitions hold until their next ``acc_valid``, at least 70
+cycles later. An APB weight load
 (``WLOAD``) that is due in the same cycle as a normalizer commit wins, and the
 normalizer's result is discarded and counted likewise.
 
@@ -574,7 +598,10 @@ drops ``trk_pwr_req``, all in the same cycle. Only when the synchronized
 power-good is low does the sequencer reach ``OFF``. A power-up command that
 arrives earlier is held and carried out on reaching ``OFF``. A held command
 is replaced by a later one, and a command that asks for the state already
-held or reached is ignored.
+held or reached is ignored. A power-down command that arrives during a
+power-up is held and carried out after one cycle in ``UP``. When a
+power-down command and a loss of power-good meet in ``UP``, the command
+wins: the sequencer goes to ``DOWN_WAIT`` and also sets ``LOSS``.
 
 A loss of power-good is latched asynchronously, so a dip of any length is
 seen, and the latch is read through a synchronizer. A loss in ``UP``,
@@ -583,9 +610,13 @@ windows as above, and returns to ``UP_WAIT``, so the partitions are reset
 again before their clamps open. ``UP_WAIT`` clears the latch while power-good
 is high.
 
-Each wait times out after ``PWR_TIMEOUT`` x 16 cycles. A timeout in
+Each wait times out after ``PWR_TIMEOUT`` x 16 cycles, at the end of its
+last cycle, and a timeout of 0 ends the wait after one cycle. A condition met
+in the same cycle as the timeout wins, with no error. A timeout in
 ``DOWN_WAIT`` sets ``DOWN_TIMEOUT`` and goes to ``OFF``. A timeout in
-``UP_WAIT`` sets ``UP_TIMEOUT``, drops ``trk_pwr_req`` and goes to ``OFF``.
+``UP_WAIT`` sets ``UP_TIMEOUT``, drops ``trk_pwr_req``, discards a held
+command and goes to ``OFF``. ``PWR_CMD`` acts only on the exact values 1
+and 2.
 
 After ``rst_n`` the sequencer starts in ``UP_WAIT`` with ``trk_pwr_req``
 high, so ``rst_n`` alone never switches the rail off and the partitions come
@@ -632,7 +663,7 @@ handshake, and completes within 12 ``pclk`` cycles.
    * - 0x104
      - ``PWR_STATUS``
      - RO
-     - 3
+     - 0x0B
      - [2:0] state, [3] ``trk_pwr_req``, [4] synchronized power-good, [5]
        clamps open, [6] command held
    * - 0x108
@@ -649,18 +680,19 @@ handshake, and completes within 12 ``pclk`` cycles.
      - ``PL_CODE``
      - RW
      - 0
-     - [17:0] Gold code index; a write starts loading the code
+     - [17:0] Gold code index, taken modulo 2^18 - 1; a write starts loading
+       the code
    * - 0x114
      - ``TRK_STATUS``
      - RO
      - 0
-     - [0] code loading, [1] stream started, [2] frame open, [3] window
-       being read
+     - [0] code loading, [1] stream started since ``rst_n``, [2] windows of
+       the open frame due or being read, [3] window being read
    * - 0x118
      - ``WLOAD``
      - WO
      -
-     - 1: load the weights from ``WINIT``
+     - 1: load the weights from ``WINIT``; other values are ignored; reads 0
    * - 0x140 + 4e
      - ``WINIT`` e
      - RW
@@ -724,12 +756,17 @@ cycle, so it takes up to 262,142 cycles (2.3 ms).
 Access rules
 ~~~~~~~~~~~~
 
-- An unmapped address completes in its first access cycle with
-  ``apb_pslverr`` high. A write to a read-only register is ignored and
+- An address that is not in the table completes in its first access cycle
+  with ``apb_pslverr`` high. A write to a read-only register is ignored and
   completes without error.
 - While the clk domain is in reset, or for the first cycles after it, an
   access to a clk domain register completes in its first access cycle with
-  ``apb_pslverr`` high. Writes are then ignored and reads return 0.
+  ``apb_pslverr`` high. Writes are then ignored and reads return 0. The
+  pclk copy of the clk reset lags ``rst_n`` by two ``pclk`` edges, so an
+  access that starts in the first two ``pclk`` cycles after ``rst_n`` falls
+  completes with ``apb_pslverr`` within three cycles instead. A clk domain
+  access that completes with ``apb_pslverr`` has no effect that outlasts the
+  reset.
 - When ``rst_n`` is asserted while a clk domain access waits, the access
   either completes normally (it took effect before the reset, which then
   cleared it) or completes with ``apb_pslverr`` high. ``apb_pready`` and
@@ -767,7 +804,9 @@ Integration requirements
   symbol instants, and shows only as ``SLIP``.
 - The tracker's ``rst_n`` is shared with the DDC bank and the demodulator, or
   each reset of the tracker comes with a restart of the sample stream and of
-  the demodulator's sample count. The demodulator restarts its count with
+  the demodulator's sample count. After ``rst_n`` rises, the DDC bank starts
+  its stream no earlier than the fourth edge of ``clk``, when the tracker has
+  left reset. The demodulator restarts its count with
   every restart of the stream, and reports no header from before it.
 - The load switch lowers power-good while VDD_TRK is still within its
   operating range, and keeps it low until the rail has settled again.

@@ -82,7 +82,7 @@ the throughput.
    * - Unit
      - Level
      - Planned cells
-   * - Farrow interpolator (4 taps)
+   * - Farrow interpolator (4 taps planned, 3 built)
      - partition
      - 6,500
    * - correlator, block accumulators, energy
@@ -245,10 +245,11 @@ Buffer margin
 ~~~~~~~~~~~~~
 
 The 512-row buffer holds 256 symbols. A header window spans 2(90 - 1) + T =
-182 rows at four taps. The demodulator reports a header within 60 symbols of
-its last symbol, so its oldest row is at most 120 + 182 = 302 sample times old
-when the report arrives. Reading the window at three rows in four cycles
-takes 243 cycles, in which 61 more sample times are written. A window whose
+181 rows at three taps, and 182 at the planned four. The demodulator reports
+a header within 60 symbols of its last symbol, so its oldest row is at most
+120 + 182 = 302 sample times old when the report arrives. Reading the window
+at three rows in four cycles takes at most 243 cycles, in which 61 more
+sample times are written. A window whose
 oldest row is at most 500 sample times old is therefore read before any of
 its rows is overwritten, because the read runs ahead of the write by two
 rows every four cycles from the first row on. The scheduler drops older
