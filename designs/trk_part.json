@@ -66,7 +66,17 @@
     ],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload +verilator+error+limit+100"
+      "+test=workload +verilator+error+limit+100",
+      "+test=dr1_offset +verilator+error+limit+100",
+      "+test=dr2_8psk_normal,dr2_32apsk_normal,dr2_short +verilator+error+limit+100",
+      "+test=dr3_slip +verilator+error+limit+100",
+      "+test=late,restart +verilator+error+limit+100",
+      "+test=rst +verilator+error+limit+100",
+      "+test=power +verilator+error+limit+100",
+      "+test=wload,strong +verilator+error+limit+100",
+      "+test=plcode,history +verilator+error+limit+100",
+      "+test=apb +verilator+error+limit+100",
+      "+test=resets +verilator+error+limit+100"
     ]
   },
   "spec": "doc/interface.rst",

@@ -351,9 +351,11 @@ def history():
 
 
 def strong():
-    builder = Builder("strong", "clipped 8-bit samples that saturate the header's block sums",
+    builder = Builder("strong", "clipped 8-bit samples that saturate the header's block sums both ways",
                       seed=24, frequency=0, phase=0.0)
-    builder.signal.steer(0, azimuth=0.0, elevation=0.0, amplitude=400.0)
+
+    # Turn the columns a quarter cycle apart, so the header sums saturate at +I, +Q, -I and -Q
+    builder.signal.steer(0, azimuth=0.0, elevation=math.asin(0.5), amplitude=400.0)
 
     first = builder.send(1000.5, pls(25), "frame 1")
     last = builder.send(next_start(first), pls(25), "frame 2", length=HEADER_SYMBOLS * 3)

@@ -243,11 +243,14 @@ def case_counters():
 
 @check
 def block_saturation():
-    # The first result after power-up holds the block sums themselves
+    # Every partition's header block sums reach both limits in I and in Q
     _, outcome = run_case(make_cases.strong)
-    sums = [value for _, results in outcome.results[:1] for partition_sums, _ in results
-            for pair in partition_sums for value in pair]
-    assert max(sums) == 32767 or min(sums) == -32768, "no block sum saturates"
+    for label, partition, _, blocks in outcome.blocks:
+        if "header" not in label:
+            continue
+        for part in range(2):
+            values = [block[part] for block in blocks]
+            assert max(values) == 32767 and min(values) == -32768, f"{label}, partition {partition}"
 
 
 @check

@@ -1,0 +1,240 @@
+# The project's own checks of the final netlists
+
+include tools/sim.mk
+
+OWN_DIR ?= $(BUILD)/own
+STA ?= sta
+OPENROAD ?= openroad -no_init -no_splash -exit
+SEED ?= 1
+
+# Final netlists and parasitics of both levels, or placed ones until routing is done
+TOP_LAYOUT := $(PNR_DIR)/$(TOP)
+PART_LAYOUT := $(PNR_DIR)/$(PART)
+CHECK_TOP_NETLIST ?= $(if $(wildcard $(TOP_LAYOUT)/final.v),$(TOP_LAYOUT)/final.v,$(OWN_DIR)/placed/$(TOP).v)
+CHECK_PART_NETLIST ?= $(if $(wildcard $(PART_LAYOUT)/final.v),$(PART_LAYOUT)/final.v,$(OWN_DIR)/placed/$(PART).v)
+CHECK_TOP_SPEF ?= $(if $(wildcard $(TOP_LAYOUT)/final.spef),$(TOP_LAYOUT)/final.spef,$(OWN_DIR)/placed/$(TOP).spef)
+CHECK_PART_SPEF ?= $(if $(wildcard $(PART_LAYOUT)/final.spef),$(PART_LAYOUT)/final.spef,$(OWN_DIR)/placed/$(PART).spef)
+CHECK_TOP_DEF ?= $(firstword $(wildcard $(TOP_LAYOUT)/final.def) $(TOP_LAYOUT)/5_place.def)
+CHECK_PART_DEF ?= $(firstword $(wildcard $(PART_LAYOUT)/final.def) $(PART_LAYOUT)/5_place.def)
+CHECK_TOP_CHAINS ?= $(TOP_LAYOUT)/scan_chains.txt
+CHECK_PART_CHAINS ?= $(PART_LAYOUT)/scan_chains.txt
+CHECK_PART_LEF ?= $(PART_LAYOUT)/$(PART).lef
+CHECK_PART_LIB_SLOW ?= $(PART_LAYOUT)/$(PART)_slow.lib
+CHECK_PART_LIB_FAST ?= $(PART_LAYOUT)/$(PART)_fast.lib
+CHECK_SDC_DIR ?= constraints/$(TOP)
+CHECK_MODES ?= func trk_off shift
+# A register's clock may arrive at most 500 ps from its clock's mean, the sign-off bound in a design with macros
+CHECK_SKEW_LIMIT_NS ?= 0.5
+POWER_CASE ?= tests/cases/power.case
+
+# Parasitics by corner, the same file at both unless extracted for each
+CHECK_TOP_SPEF_slow ?= $(CHECK_TOP_SPEF)
+CHECK_TOP_SPEF_fast ?= $(CHECK_TOP_SPEF)
+CHECK_PART_SPEF_slow ?= $(CHECK_PART_SPEF)
+CHECK_PART_SPEF_fast ?= $(CHECK_PART_SPEF)
+
+# Both levels' parasitics in one file a corner, for the flat runs
+FLAT_SPEF_slow := $(OWN_DIR)/merged/flat_slow.spef
+FLAT_SPEF_fast := $(if $(and $(filter $(CHECK_TOP_SPEF_slow),$(CHECK_TOP_SPEF_fast)),\
+  $(filter $(CHECK_PART_SPEF_slow),$(CHECK_PART_SPEF_fast))),$(FLAT_SPEF_slow),$(OWN_DIR)/merged/flat_fast.spef)
+FLAT_SPEFS := $(sort $(FLAT_SPEF_slow) $(FLAT_SPEF_fast))
+
+# Parasitics estimated from placement stand before routing, with ideal clocks
+CHECK_ESTIMATED := $(if $(filter $(OWN_DIR)/placed/%,$(CHECK_TOP_SPEF) $(CHECK_PART_SPEF)),1,0)
+CHECK_CLOCK_TREE ?= $(if $(filter $(OWN_DIR)/placed/%,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)),0,1)
+
+define own_inputs
+@echo "$(1): top $(CHECK_TOP_NETLIST), partition $(CHECK_PART_NETLIST)"
+@$(if $(filter $(OWN_DIR)/placed/%,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)),echo "$(1): note: the placed netlist stands in for the final one",true)
+endef
+
+.PHONY: own-checks own-bad-inputs check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew \
+  $(foreach mode,$(CHECK_MODES),timing-flat-$(mode))
+
+own-checks:
+	@status=0; \
+	for target in check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "--- $$target: FAILED"; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "own checks PASS"; else echo "own checks FAIL"; fi; \
+	exit $$status
+
+# Placed netlists and estimated parasitics
+$(OWN_DIR)/placed/$(TOP).v: $(TOP_LAYOUT)/5_place.def $(CHECK_PART_LEF)
+	@mkdir -p $(@D)
+	@NETLIST_LEF="$(LEF) $(CHECK_PART_LEF)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+	  $(OPENROAD) scripts/write_netlist.tcl >$(@D)/$(TOP)_netlist.log 2>&1 || { tail -n 20 $(@D)/$(TOP)_netlist.log; exit 1; }
+
+$(OWN_DIR)/placed/$(PART).v: $(PART_LAYOUT)/5_place.def
+	@mkdir -p $(@D)
+	@NETLIST_LEF="$(LEF)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+	  $(OPENROAD) scripts/write_netlist.tcl >$(@D)/$(PART)_netlist.log 2>&1 || { tail -n 20 $(@D)/$(PART)_netlist.log; exit 1; }
+
+$(OWN_DIR)/placed/$(TOP).spef: $(TOP_LAYOUT)/5_place.def $(CHECK_PART_LEF) $(CHECK_PART_LIB_SLOW)
+	@mkdir -p $(@D)
+	@LEVEL=$(TOP) DEF=$< SPEF=$@ EXTRA_LEF=$(CHECK_PART_LEF) EXTRA_LIB=$(CHECK_PART_LIB_SLOW) \
+	  $(OPENROAD) tests/estimate_spef.tcl >$(@D)/$(TOP)_spef.log 2>&1 || { tail -n 20 $(@D)/$(TOP)_spef.log; exit 1; }
+
+$(OWN_DIR)/placed/$(PART).spef: $(PART_LAYOUT)/5_place.def
+	@mkdir -p $(@D)
+	@LEVEL=$(PART) DEF=$< SPEF=$@ $(OPENROAD) tests/estimate_spef.tcl >$(@D)/$(PART)_spef.log 2>&1 \
+	  || { tail -n 20 $(@D)/$(PART)_spef.log; exit 1; }
+
+.SECONDEXPANSION:
+$(OWN_DIR)/merged/flat_%.spef: $$(CHECK_TOP_SPEF_$$*) $$(CHECK_PART_SPEF_$$*) tests/merge_spef.py
+	@mkdir -p $(@D)
+	@python3 tests/merge_spef.py $(CHECK_TOP_SPEF_$*) $(CHECK_PART_SPEF_$*) -o $@
+
+# Every partition output through one clamp and nothing else
+check-clamps: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+	$(call own_inputs,clamp check)
+	@python3 tests/clamp_check.py $(CHECK_TOP_NETLIST) --part $(CHECK_PART_NETLIST)
+
+# Power cycles during traffic, the partitions' outputs unknown while VDD_TRK is down
+# PART_RTL=1 puts the partition's RTL in place of its netlist.
+sim-power-cycle: $(CHECK_TOP_NETLIST) $(if $(PART_RTL),,$(CHECK_PART_NETLIST))
+	$(call own_inputs,power-cycle simulation)
+	@mkdir -p $(OWN_DIR)/power_cycle
+	@python3 tests/register_probe.py $(CHECK_TOP_NETLIST) $(OWN_DIR)/power_cycle/register_probe.sv \
+	  --path power_cycle_tb.dut
+	@python3 tests/run_sim.py --simulator '$(SIM_FOUR_STATE)' --name "power-cycle simulation" --seed $(SEED) \
+	  --top power_cycle_tb --bench $(OWN_DIR)/power_cycle/register_probe.sv tests/power_cycle_tb.sv \
+	  --netlist $(CHECK_TOP_NETLIST) $(if $(PART_RTL),--part-rtl,$(CHECK_PART_NETLIST)) \
+	  --work $(OWN_DIR)/power_cycle --pass-line "power-cycle simulation PASS" +case=$(POWER_CASE)
+
+# Both resets from an unknown start
+sim-reset: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+	$(call own_inputs,reset simulation)
+	@python3 tests/run_sim.py --simulator '$(SIM_FOUR_STATE)' --name "reset simulation" --seed $(SEED) \
+	  --top reset_tb --bench tests/reset_tb.sv --netlist $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) \
+	  --work $(OWN_DIR)/reset --pass-line "reset simulation PASS"
+
+# Chains traced in the netlists, compared with the layout's order files, then shifted
+sim-scan: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+	$(call own_inputs,scan shift simulation)
+	@python3 tests/scan_chains.py $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) --top-order $(CHECK_TOP_CHAINS) \
+	  --part-order $(CHECK_PART_CHAINS) --json $(OWN_DIR)/scan/chains.json
+	@python3 tests/run_sim.py --simulator '$(SIM_FOUR_STATE)' --name "scan shift simulation" --seed $(SEED) \
+	  --top scan_shift_tb --bench tests/scan_shift_tb.sv --netlist $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) \
+	  --work $(OWN_DIR)/scan --pass-line "scan shift simulation PASS" $$(cat $(OWN_DIR)/scan/chains.plusargs)
+
+# Setup and hold across the hierarchy, every mode at the slow and fast corners
+define timing_mode
+timing-flat-$(1): $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(FLAT_SPEFS)
+	$$(call own_inputs,flat timing $(1))
+	@mkdir -p $(OWN_DIR)/timing/$(1)
+	@status=0; \
+	  LEVEL=flat MODE=$(1) SDC=$(CHECK_SDC_DIR)/$(1).sdc TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_SPEF_SLOW=$(FLAT_SPEF_slow) FLAT_SPEF_FAST=$(FLAT_SPEF_fast) \
+	  SPEF_ESTIMATED=$(CHECK_ESTIMATED) CLOCK_TREE=$(CHECK_CLOCK_TREE) REPORT_DIR=$(OWN_DIR)/timing/$(1) \
+	  $(STA) -no_init -exit tests/flat_timing.tcl >$(OWN_DIR)/timing/$(1)/timing.log 2>&1 || status=$$$$?; \
+	  grep -E "^(flat timing|FAULT|Error)" $(OWN_DIR)/timing/$(1)/timing.log || true; \
+	  grep -q "^flat timing $(1) PASS" $(OWN_DIR)/timing/$(1)/timing.log && [ $$$$status = 0 ]
+endef
+$(foreach mode,$(CHECK_MODES),$(eval $(call timing_mode,$(mode))))
+
+# The modes run side by side, each timer on one thread
+timing-flat: $(FLAT_SPEFS)
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  $(MAKE) --no-print-directory timing-flat-$$mode >$(OWN_DIR)/timing_$$mode.out 2>&1 & \
+	done; \
+	for mode in $(CHECK_MODES); do wait -n || status=1; done; \
+	for mode in $(CHECK_MODES); do cat $(OWN_DIR)/timing_$$mode.out; done; \
+	if [ $$status = 0 ]; then echo "flat timing PASS"; else echo "flat timing FAIL"; fi; \
+	exit $$status
+
+# Outline, utilization, clock skew and insertion delay of each level and flat
+SKEW_RUN = LEVEL=$(1) MODE=func SDC=constraints/$(if $(filter $(PART),$(1)),$(PART),$(TOP))/func.sdc \
+  TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) TOP_SPEF_SLOW=$(CHECK_TOP_SPEF_slow) \
+  TOP_SPEF_FAST=$(CHECK_TOP_SPEF_fast) PART_SPEF_SLOW=$(CHECK_PART_SPEF_slow) PART_SPEF_FAST=$(CHECK_PART_SPEF_fast) \
+  FLAT_SPEF_SLOW=$(FLAT_SPEF_slow) FLAT_SPEF_FAST=$(FLAT_SPEF_fast) PART_LIB_SLOW=$(CHECK_PART_LIB_SLOW) PART_LIB_FAST=$(CHECK_PART_LIB_FAST) \
+  SPEF_ESTIMATED=$(CHECK_ESTIMATED) CLOCK_TREE=$(CHECK_CLOCK_TREE) JUDGE_SLACK=0 \
+  SKEW_LIMIT_NS=$(if $(filter 1,$(CHECK_CLOCK_TREE)),$(CHECK_SKEW_LIMIT_NS)) REPORT_DIR=$(OWN_DIR)/skew/$(1) \
+  $(STA) -no_init -exit tests/flat_timing.tcl >$(OWN_DIR)/skew/$(1).log 2>&1
+
+check-skew: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(FLAT_SPEFS)
+	$(call own_inputs,clock skew)
+	@mkdir -p $(OWN_DIR)/skew
+	@status=0; \
+	LEVEL=$(PART) DEF=$(CHECK_PART_DEF) ASPECT=1.2 ASPECT_TOLERANCE=0.05 UTILIZATION=0.52 \
+	  UTILIZATION_TOLERANCE=0.02 $(OPENROAD) tests/layout_figures.tcl >$(OWN_DIR)/skew/$(PART)_layout.log 2>&1 \
+	  || status=1; \
+	LEVEL=$(TOP) DEF=$(CHECK_TOP_DEF) EXTRA_LEF=$(CHECK_PART_LEF) ASPECT=2.0 ASPECT_TOLERANCE=0.1 \
+	  $(OPENROAD) tests/layout_figures.tcl >$(OWN_DIR)/skew/$(TOP)_layout.log 2>&1 || status=1; \
+	grep -hE "^(layout figures|FAULT|Error)" $(OWN_DIR)/skew/$(PART)_layout.log $(OWN_DIR)/skew/$(TOP)_layout.log || true; \
+	$(call SKEW_RUN,$(PART)) & $(call SKEW_RUN,$(TOP)) & $(call SKEW_RUN,flat) & \
+	for level in 1 2 3; do wait -n || status=1; done; \
+	$(if $(filter 0,$(CHECK_CLOCK_TREE)),echo "clock skew: note: skew and latency are of ideal clocks before the clock tree";) \
+	for level in $(PART) $(TOP) flat; do \
+	  { grep -E "clock .*(skew|latency|registers)|^FAULT|^Error|inputs missing" $(OWN_DIR)/skew/$$level.log || true; } \
+	    | sed "s/^/$$level: /"; \
+	done; \
+	if [ $$status = 0 ]; then echo "clock skew and layout figures PASS"; else echo "clock skew and layout figures FAIL"; fi; \
+	exit $$status
+
+# Each check on an input it must reject
+# The runs on bad inputs get OWN_BAD, so that a bad netlist is never rebuilt from itself.
+BAD_DIR := $(OWN_DIR)/bad
+
+ifndef OWN_BAD
+
+$(BAD_DIR)/clamp_bypassed.v: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tests/bad_netlist.py
+	@mkdir -p $(@D)
+	@python3 tests/bad_netlist.py bypass-clamp $(CHECK_TOP_NETLIST) $@ --part $(CHECK_PART_NETLIST)
+
+$(BAD_DIR)/reset_removed.v: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tests/bad_netlist.py
+	@mkdir -p $(@D)
+	@python3 tests/bad_netlist.py drop-reset $(CHECK_TOP_NETLIST) $@ --part $(CHECK_PART_NETLIST) --port trk_pwr_req
+
+$(BAD_DIR)/chain_broken.v: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tests/bad_netlist.py
+	@mkdir -p $(@D)
+	@python3 tests/bad_netlist.py break-chain $(CHECK_TOP_NETLIST) $@ --part $(CHECK_PART_NETLIST) --index 100
+
+# Constraints with every clock period halved
+$(BAD_DIR)/half_period/func.sdc: $(wildcard $(CHECK_SDC_DIR)/*.sdc)
+	@mkdir -p $(@D)
+	@cp $(CHECK_SDC_DIR)/*.sdc $(@D)/
+	@sed -i -E 's/-period ([0-9.]+)/-period [expr {\1 \/ 2.0}]/' $(@D)/*.sdc
+
+# Partition layout twice as wide, at the same core
+# The layout is read, never named as a prerequisite, so that no layout step is started from here.
+$(BAD_DIR)/wide_part.def: FORCE
+	@mkdir -p $(@D)
+	@test -s $(CHECK_PART_DEF) || { echo "no layout $(CHECK_PART_DEF)"; exit 1; }
+	@awk '/^DIEAREA/ { $$7 = 2 * $$7 } { print }' $(CHECK_PART_DEF) >$@
+
+# Partition parasitics with 2 pF more on one leaf net of the clock tree
+$(BAD_DIR)/clock_loaded.spef: FORCE
+	@mkdir -p $(@D)
+	@test -s $(CHECK_PART_SPEF) || { echo "no parasitics $(CHECK_PART_SPEF)"; exit 1; }
+	@python3 tests/bad_netlist.py load-clock $(CHECK_PART_SPEF) $@ --cap 2.0
+endif
+
+own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR)/chain_broken.v \
+  $(BAD_DIR)/half_period/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef
+	@status=0; \
+	expect_failure() { \
+	  name=$$1; shift; \
+	  echo "=== $$name"; \
+	  if $(MAKE) --no-print-directory OWN_BAD=1 "$$@"; then echo "--- $$name: passed a bad input"; status=1; \
+	  else echo "--- $$name: failed on its bad input, as it should"; fi; \
+	}; \
+	expect_failure "clamp check, one clamp bypassed" check-clamps CHECK_TOP_NETLIST=$(BAD_DIR)/clamp_bypassed.v; \
+	expect_failure "power-cycle simulation, one clamp bypassed" sim-power-cycle \
+	  CHECK_TOP_NETLIST=$(BAD_DIR)/clamp_bypassed.v OWN_DIR=$(BAD_DIR)/run; \
+	expect_failure "reset simulation, one reset removed" sim-reset CHECK_TOP_NETLIST=$(BAD_DIR)/reset_removed.v \
+	  OWN_DIR=$(BAD_DIR)/run; \
+	expect_failure "scan shift, one link broken" sim-scan CHECK_TOP_NETLIST=$(BAD_DIR)/chain_broken.v \
+	  OWN_DIR=$(BAD_DIR)/run; \
+	expect_failure "flat timing, periods halved" timing-flat-func CHECK_SDC_DIR=$(BAD_DIR)/half_period \
+	  OWN_DIR=$(BAD_DIR)/run; \
+	expect_failure "layout figures, partition outline widened" check-skew CHECK_PART_DEF=$(BAD_DIR)/wide_part.def \
+	  OWN_DIR=$(BAD_DIR)/run; \
+	expect_failure "clock skew, one leaf clock net loaded" check-skew CHECK_PART_SPEF=$(BAD_DIR)/clock_loaded.spef \
+	  OWN_DIR=$(BAD_DIR)/run; \
+	if [ $$status = 0 ]; then echo "own bad inputs PASS: every check failed on its bad input"; \
+	else echo "own bad inputs FAIL"; fi; \
+	exit $$status

@@ -1,0 +1,676 @@
+// Power-cycle testbench of the netlist
+`timescale 1ns / 1ps
+
+module power_cycle_tb;
+
+  localparam real CLK_PERIOD_NS = 8.680;
+  localparam real PCLK_PERIOD_NS = 20.0;
+  localparam real PCLK_PHASE_NS = 3.37;
+  localparam int RESET_CYCLES = 10;
+  localparam int START_CYCLES = 8;
+  localparam int DRAIN_CYCLES = 600;
+  localparam int APB_HANG_CYCLES = 200;
+  localparam int ERROR_LIMIT = 30;
+  localparam real RAIL_FALL_NS = 1.0;
+  localparam logic [11:0] PWR_CMD = 12'h100;
+
+  // Ports
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic [63:0] smp_data = '0;
+  logic smp_valid = 1'b0;
+  logic [78:0] est_data = '0;
+  logic est_valid = 1'b0;
+  logic est_ready;
+  logic [319:0] wgt_data;
+  logic wgt_update;
+  logic [191:0] tx_in_data = '0;
+  logic tx_in_valid = 1'b0;
+  logic [191:0] tx_out_data;
+  logic tx_out_valid;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic trk_pwr_req;
+  logic trk_pwr_good = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [18:0] scan_in = '0;
+  logic [18:0] scan_out;
+
+  organdy_trk dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .smp_data    (smp_data),
+    .smp_valid   (smp_valid),
+    .est_data    (est_data),
+    .est_valid   (est_valid),
+    .est_ready   (est_ready),
+    .wgt_data    (wgt_data),
+    .wgt_update  (wgt_update),
+    .tx_in_data  (tx_in_data),
+    .tx_in_valid (tx_in_valid),
+    .tx_out_data (tx_out_data),
+    .tx_out_valid(tx_out_valid),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .trk_pwr_req (trk_pwr_req),
+    .trk_pwr_good(trk_pwr_good),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Registers of the top, to see unknowns caught from the partitions
+  localparam int REGISTER_WIDTH = 16384;
+  register_probe probe ();
+  logic [REGISTER_WIDTH-1:0] registers_known = '0;
+  int register_faults = 0;
+
+  function automatic logic [REGISTER_WIDTH-1:0] known_registers();
+    logic [REGISTER_WIDTH-1:0] mask;
+    for (int index = 0; index < REGISTER_WIDTH; index++) mask[index] = !$isunknown(probe.state[index]);
+    return mask;
+  endfunction
+
+  // Case contents
+  typedef struct {
+    int          sample;
+    string       kind;
+    int          cycles;
+    logic [78:0] est;
+    logic [11:0] address;
+    logic [31:0] data;
+  } case_event_t;
+
+  logic [255:0] case_samples [int];
+  case_event_t case_events [$];
+  logic [319:0] expected_weights [$];
+  string expected_origin [$];
+  string count_names [$];
+  logic [31:0] count_values [$];
+  int sample_count = 0;
+  int last_sample = -1;
+  int switch_on_cycles = 40;
+  int switch_off_cycles = 20;
+
+  // Run state
+  int errors = 0;
+  longint edge_index = 0;
+  int stream_sample = -1;
+  int stream_beat = 0;
+  bit stream_on = 1'b0;
+  int next_event = 0;
+  bit armed = 1'b0;
+  bit apb_armed = 1'b0;
+  longint rst_rise_edge = 0;
+  logic [192:0] tx_in_seen [2];
+  logic [319:0] last_weights;
+  logic [319:0] held_weights;
+  int updates_seen = 0;
+  int updates_while_off = 0;
+  int power_ups = 0;
+  bit check_first_after_up = 1'b0;
+  int first_after_up_checked = 0;
+  int off_edges = 0;
+
+  // Unknown scan outputs are gathered and reported once, so that the run goes on
+  logic [18:0] scan_unknown_bits = '0;
+  int scan_unknown_edges = 0;
+  longint scan_unknown_first = -1;
+  longint scan_unknown_last = -1;
+
+  // Load switch and power-good
+  bit switch_good = 1'b0;
+  int switch_count = 0;
+  int loss_left = 0;
+  bit rail_off = 1'b1;
+
+  // Estimates and APB requests
+  logic [78:0] est_pending [$];
+  bit est_taken = 1'b0;
+  case_event_t apb_queue [$];
+  bit apb_busy = 1'b0;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("FAULT edge %0d sample %0d: %s", edge_index, stream_sample, text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("power-cycle simulation FAIL: %0d faults, stopped at the limit", errors);
+      $finish;
+    end
+  endfunction
+
+  // Clocks
+  initial begin
+    forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(PCLK_PHASE_NS);
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  // Pseudo-random words for unlisted samples and the transmit bus
+  function automatic logic [63:0] mix64(logic [63:0] seed);
+    logic [63:0] value;
+    value = seed + 64'h9E3779B97F4A7C15;
+    value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic logic [63:0] beat_data(int sample, int beat);
+    if (case_samples.exists(sample)) begin
+      return case_samples[sample][64 * beat +: 64];
+    end
+    return mix64({32'(sample), 30'd0, 2'(beat)});
+  endfunction
+
+  // Read the case file
+  function automatic logic [319:0] hex_value(string text);
+    logic [319:0] value;
+    value = '0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte character = text.getc(i);
+      value = value << 4;
+      if (character >= "0" && character <= "9") value[3:0] = 4'(character - "0");
+      else if (character >= "a" && character <= "f") value[3:0] = 4'(character - "a" + 10);
+      else if (character >= "A" && character <= "F") value[3:0] = 4'(character - "A" + 10);
+    end
+    return value;
+  endfunction
+
+  task automatic load_case(string path);
+    int file;
+    string line;
+    string words[$];
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      $finish;
+    end
+    while ($fgets(line, file) > 0) begin
+      case_event_t record;
+      int start;
+      words.delete();
+      start = -1;
+      for (int i = 0; i <= line.len(); i++) begin
+        byte character = (i < line.len()) ? line.getc(i) : 8'h20;
+        // Blanks are compared by code, because the simulator reads the escape "\r" as a letter.
+        bit blank = character == 8'd32 || character == 8'd9 || character == 8'd10 || character == 8'd13;
+        if (character == "#") break;
+        if (blank && start >= 0) begin
+          words.push_back(line.substr(start, i - 1));
+          start = -1;
+        end else if (!blank && start < 0) begin
+          start = i;
+        end
+      end
+      if (start >= 0) words.push_back(line.substr(start, line.len() - 1));
+      if (words.size() == 0) continue;
+      record.kind = words[0];
+      record.sample = (words.size() > 1) ? words[1].atoi() : 0;
+      case (words[0])
+        "samples": sample_count = record.sample;
+        "switch": begin
+          switch_on_cycles = record.sample;
+          switch_off_cycles = words[2].atoi();
+        end
+        "sample": begin
+          logic [255:0] beats;
+          for (int beat = 0; beat < 4; beat++) beats[64 * beat +: 64] = 64'(hex_value(words[beat + 2]));
+          case_samples[record.sample] = beats;
+        end
+        "est": begin
+          record.est = 79'(hex_value(words[2]));
+          case_events.push_back(record);
+        end
+        "pg_loss", "reset", "preset", "gap": begin
+          record.cycles = words[2].atoi();
+          case_events.push_back(record);
+        end
+        "apb_write", "apb_read": begin
+          record.address = 12'(hex_value(words[2]));
+          record.data = 32'(hex_value(words[3]));
+          case_events.push_back(record);
+        end
+        "count": begin
+          count_names.push_back(words[1]);
+          count_values.push_back(32'(hex_value(words[2])));
+        end
+        "weights": begin
+          logic [319:0] weights;
+          for (int element = 0; element < 16; element++) weights[20 * element +: 20] = 20'(hex_value(words[element + 1]));
+          expected_weights.push_back(weights);
+          expected_origin.push_back($sformatf("update %0d of the case", expected_weights.size()));
+        end
+        default: ;
+      endcase
+    end
+    $fclose(file);
+    foreach (case_events[i]) begin
+      if (case_events[i].kind == "reset" || case_events[i].kind == "preset" || case_events[i].kind == "gap") begin
+        fail($sformatf("record %s at sample %0d is not supported here", case_events[i].kind, case_events[i].sample));
+      end
+    end
+    $display("case %s: %0d samples, %0d listed, %0d events, %0d weight updates, switch %0d/%0d cycles", path,
+             sample_count, case_samples.size(), case_events.size(), expected_weights.size(), switch_on_cycles,
+             switch_off_cycles);
+  endtask
+
+  // Partition outputs are unknown while the rail is down
+  task automatic rail_down(int partition);
+    case (partition)
+      0: begin
+        force dut.u_part0.acc_valid = 1'bx;
+        force dut.u_part0.acc_data = 'x;
+        force dut.u_part0.acc_energy = 'x;
+        force dut.u_part0.scan_out = 'x;
+      end
+      1: begin
+        force dut.u_part1.acc_valid = 1'bx;
+        force dut.u_part1.acc_data = 'x;
+        force dut.u_part1.acc_energy = 'x;
+        force dut.u_part1.scan_out = 'x;
+      end
+      2: begin
+        force dut.u_part2.acc_valid = 1'bx;
+        force dut.u_part2.acc_data = 'x;
+        force dut.u_part2.acc_energy = 'x;
+        force dut.u_part2.scan_out = 'x;
+      end
+      default: begin
+        force dut.u_part3.acc_valid = 1'bx;
+        force dut.u_part3.acc_data = 'x;
+        force dut.u_part3.acc_energy = 'x;
+        force dut.u_part3.scan_out = 'x;
+      end
+    endcase
+  endtask
+
+  task automatic rail_up();
+    release dut.u_part0.acc_valid;
+    release dut.u_part0.acc_data;
+    release dut.u_part0.acc_energy;
+    release dut.u_part0.scan_out;
+    release dut.u_part1.acc_valid;
+    release dut.u_part1.acc_data;
+    release dut.u_part1.acc_energy;
+    release dut.u_part1.scan_out;
+    release dut.u_part2.acc_valid;
+    release dut.u_part2.acc_data;
+    release dut.u_part2.acc_energy;
+    release dut.u_part2.scan_out;
+    release dut.u_part3.acc_valid;
+    release dut.u_part3.acc_data;
+    release dut.u_part3.acc_energy;
+    release dut.u_part3.scan_out;
+  endtask
+
+  // Lower the rail shortly after power-good, once the clamps have closed
+  // The load switch drops power-good while VDD_TRK is still in range, so the
+  // outputs turn unknown only after the gate-only clamp path has acted.
+  always @(negedge trk_pwr_good) begin
+    if (armed) begin
+      #(RAIL_FALL_NS);
+      if (!trk_pwr_good && !rail_off) begin
+        rail_off = 1'b1;
+        held_weights = wgt_data;
+        registers_known = known_registers();
+        for (int partition = 0; partition < 4; partition++) rail_down(partition);
+        $display("[edge %0d] VDD_TRK down at sample %0d, partition outputs forced unknown", edge_index, stream_sample);
+      end
+    end
+  end
+
+  // Load switch: power-good follows the request after its delays
+  function automatic logic next_power_good();
+    if ((trk_pwr_req === 1'b1) == switch_good) begin
+      switch_count = 0;
+    end else begin
+      switch_count++;
+      if (!switch_good && switch_count >= switch_on_cycles) begin
+        switch_good = 1'b1;
+        switch_count = 0;
+      end else if (switch_good && switch_count >= switch_off_cycles) begin
+        switch_good = 1'b0;
+        switch_count = 0;
+      end
+    end
+    if (loss_left > 0) loss_left--;
+    return switch_good && loss_left == 0;
+  endfunction
+
+  // Case events of one sample time
+  function automatic void fire_events(int sample);
+    while (next_event < case_events.size() && case_events[next_event].sample <= sample) begin
+      case_event_t record = case_events[next_event];
+      next_event++;
+      case (record.kind)
+        "est": est_pending.push_back(record.est);
+        "pg_loss": begin
+          $display("[edge %0d] power-good lost for %0d cycles at sample %0d", edge_index, record.cycles, sample);
+          loss_left = record.cycles + 1;
+        end
+        default: apb_queue.push_back(record);
+      endcase
+    end
+  endfunction
+
+  // Falling clk edge: drive the inputs
+  always @(negedge clk) begin
+    logic good;
+
+    // Sample stream
+    if (stream_on) begin
+      if (stream_beat == 0) begin
+        if (stream_sample % 5000 == 0) $display("[edge %0d] sample %0d", edge_index, stream_sample);
+        fire_events(stream_sample);
+      end
+      smp_valid = 1'b1;
+      smp_data = beat_data(stream_sample, stream_beat);
+      stream_beat++;
+      if (stream_beat == 4) begin
+        stream_beat = 0;
+        stream_sample++;
+        if (stream_sample >= last_sample) stream_on = 1'b0;
+      end
+    end else begin
+      smp_valid = 1'b0;
+      smp_data = '0;
+    end
+
+    // Power-good, with the rail back before power-good rises
+    good = next_power_good();
+    if (good && rail_off && armed) begin
+      rail_off = 1'b0;
+      rail_up();
+      power_ups++;
+      check_first_after_up = 1'b1;
+      $display("[edge %0d] VDD_TRK up at sample %0d (power-up %0d)", edge_index, stream_sample, power_ups);
+    end
+    trk_pwr_good = good;
+
+    // Estimates in order
+    if (est_taken) begin
+      est_taken = 1'b0;
+      est_valid = 1'b0;
+    end
+    if (!est_valid && est_pending.size() > 0) begin
+      est_data = est_pending.pop_front();
+      est_valid = 1'b1;
+    end
+
+    // Transmit bus from the west neighbour
+    tx_in_data = {mix64(64'(edge_index) ^ 64'h1111), mix64(64'(edge_index) ^ 64'h2222),
+                  mix64(64'(edge_index) ^ 64'h3333)};
+    tx_in_valid = mix64(64'(edge_index) ^ 64'h4444) > 64'h4000000000000000;
+  end
+
+  // Block outputs must never be unknown once out of reset
+  function automatic void check_known(string edge_name);
+    if ($isunknown({est_ready, wgt_update, tx_out_valid, trk_pwr_req})) begin
+      fail($sformatf("unknown control output at %s: est_ready %b wgt_update %b tx_out_valid %b trk_pwr_req %b",
+                     edge_name, est_ready, wgt_update, tx_out_valid, trk_pwr_req));
+    end
+    if ($isunknown(wgt_data)) fail($sformatf("unknown bits on wgt_data at %s: %h", edge_name, wgt_data));
+    if ($isunknown(tx_out_data)) fail($sformatf("unknown bits on tx_out_data at %s", edge_name));
+    if ($isunknown(scan_out)) begin
+      for (int chain = 0; chain < 19; chain++) begin
+        if ($isunknown(scan_out[chain])) scan_unknown_bits[chain] = 1'b1;
+      end
+      if (scan_unknown_edges == 0) scan_unknown_first = edge_index;
+      scan_unknown_last = edge_index;
+      scan_unknown_edges++;
+    end
+    if ($isunknown({apb_prdata, apb_pready, apb_pslverr})) begin
+      fail($sformatf("unknown APB output at %s: prdata %h pready %b pslverr %b", edge_name, apb_prdata, apb_pready,
+                     apb_pslverr));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (armed) check_known("a falling clk edge");
+  end
+
+  always @(posedge pclk) begin
+    if (apb_armed) check_known("a pclk edge");
+  end
+
+  // Rising clk edge: outputs, transmit bus and weights
+  always @(posedge clk) begin
+    logic [192:0] tx_in_now;
+    logic [192:0] tx_out_now;
+    edge_index++;
+    if (armed) begin
+      check_known("a rising clk edge");
+      if (rail_off) off_edges++;
+
+      // Transmit bus, two edges later, whatever the partitions do
+      tx_in_now = {tx_in_valid, tx_in_data};
+      tx_out_now = {tx_out_valid, tx_out_data};
+      if (edge_index - rst_rise_edge > 6 && tx_out_now !== tx_in_seen[1]) begin
+        fail($sformatf("tx_out %b/%h is not tx_in of two edges before %b/%h", tx_out_valid, tx_out_data,
+                       tx_in_seen[1][192], tx_in_seen[1][191:0]));
+      end
+
+      // No register of the top catches an unknown while VDD_TRK is down
+      if (rail_off && $isunknown(probe.state & registers_known)) begin
+        logic [REGISTER_WIDTH-1:0] known = known_registers();
+        for (int index = 0; index < probe.COUNT; index++) begin
+          if (registers_known[index] && !known[index] && register_faults < 10) begin
+            fail($sformatf("register %s turned unknown while VDD_TRK is down", probe.name_of(index)));
+            register_faults++;
+          end
+        end
+        registers_known &= known;
+      end
+
+      // Weights held while VDD_TRK is down
+      if (rail_off) begin
+        if (wgt_update !== 1'b0) begin
+          updates_while_off++;
+          fail("wgt_update while VDD_TRK is down");
+        end
+        if (wgt_data !== held_weights) fail("wgt_data changed while VDD_TRK is down");
+      end
+
+      // Weights against the model's, in order
+      if (wgt_update === 1'b1) begin
+        updates_seen++;
+        if (expected_weights.size() == 0) begin
+          fail($sformatf("wgt_update %0d with no update expected: %h", updates_seen, wgt_data));
+        end else begin
+          logic [319:0] expected = expected_weights.pop_front();
+          string origin = expected_origin.pop_front();
+          if (wgt_data !== expected) begin
+            fail($sformatf("weights of update %0d differ from %s: %h, expected %h", updates_seen, origin, wgt_data,
+                           expected));
+          end else begin
+            $display("[edge %0d] wgt_update %0d matches %s%s", edge_index, updates_seen, origin,
+                     check_first_after_up ? $sformatf(", the first after power-up %0d", power_ups) : "");
+          end
+          if (check_first_after_up) first_after_up_checked++;
+        end
+        check_first_after_up = 1'b0;
+      end else if (wgt_data !== last_weights) begin
+        fail("wgt_data changed without wgt_update");
+      end
+    end
+    tx_in_seen[1] = tx_in_seen[0];
+    tx_in_seen[0] = {tx_in_valid, tx_in_data};
+    last_weights = wgt_data;
+    if (armed && est_valid && est_ready === 1'b1) est_taken = 1'b1;
+  end
+
+  function automatic logic [11:0] counter_address(string name);
+    case (name)
+      "HDR_ACCEPT": return 12'h200;
+      "HDR_DROP_STREAM": return 12'h204;
+      "HDR_DROP_OFF": return 12'h208;
+      "WIN_DROP": return 12'h20C;
+      "WIN_DONE": return 12'h210;
+      "SLIP": return 12'h214;
+      "ZERO_ENERGY": return 12'h218;
+      "WGT_UPDATE": return 12'h21C;
+      "RESULT_CANCEL": return 12'h220;
+      default: begin
+        fail($sformatf("unknown counter %s", name));
+        return 12'hFFC;
+      end
+    endcase
+  endfunction
+
+  // One APB access
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error);
+    int cycles;
+    apb_busy = 1'b1;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    cycles = 0;
+    forever begin
+      @(posedge pclk);
+      cycles++;
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      if (cycles >= APB_HANG_CYCLES) begin
+        fail($sformatf("APB access of %03h hangs", address));
+        error = 1'b1;
+        break;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_worker();
+    forever begin
+      case_event_t record;
+      logic [31:0] data;
+      bit error;
+      if (apb_queue.size() == 0) begin
+        @(posedge pclk);
+        continue;
+      end
+      record = apb_queue.pop_front();
+      if (record.kind == "apb_write") begin
+        apb_access(1'b1, record.address, record.data, data, error);
+        $display("[edge %0d] APB write %03h = %08h at sample %0d%s", edge_index, record.address, record.data,
+                 record.sample, record.address == PWR_CMD ? " (PWR_CMD)" : "");
+      end else begin
+        apb_access(1'b0, record.address, '0, data, error);
+        $display("[edge %0d] APB read %03h = %08h at sample %0d", edge_index, record.address, data, record.sample);
+        if (error || data !== record.data) begin
+          fail($sformatf("APB read of %03h returned %08h (pslverr %b), expected %08h", record.address, data, error,
+                         record.data));
+        end
+      end
+    end
+  endtask
+
+  // Reset, play the case and drain
+  initial begin
+    string path;
+    if (!$value$plusargs("case=%s", path)) path = "tests/cases/power.case";
+    load_case(path);
+    last_sample = sample_count;
+    void'($value$plusargs("last_sample=%d", last_sample));
+    if (last_sample > sample_count) last_sample = sample_count;
+
+    // Both resets from an unknown start
+    @(negedge clk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    rst_rise_edge = edge_index;
+    apb_armed = 1'b1;
+    repeat (4) @(posedge clk);
+    last_weights = wgt_data;
+    held_weights = wgt_data;
+    if (!trk_pwr_good) begin
+      for (int partition = 0; partition < 4; partition++) rail_down(partition);
+      registers_known = known_registers();
+    end
+    armed = 1'b1;
+    fork
+      apb_worker();
+    join_none
+    repeat (START_CYCLES - 4) @(negedge clk);
+
+    // Play the case up to its last sample
+    stream_sample = 0;
+    stream_beat = 0;
+    stream_on = 1'b1;
+    wait (!stream_on);
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    while (apb_busy || apb_queue.size() > 0) @(posedge clk);
+
+    // Counters through the APB port, as the model expects them
+    if (last_sample == sample_count) begin
+      foreach (count_names[i]) begin
+        logic [31:0] data;
+        bit error;
+        apb_access(1'b0, counter_address(count_names[i]), '0, data, error);
+        if (error || data !== count_values[i]) begin
+          fail($sformatf("%s reads %h (pslverr %b), expected %h", count_names[i], data, error, count_values[i]));
+        end else begin
+          $display("[edge %0d] %s = %0h, as expected", edge_index, count_names[i], data);
+        end
+      end
+    end
+
+    if (scan_unknown_edges > 0) begin
+      fail($sformatf("scan_out bits %b unknown at %0d checks, from edge %0d to edge %0d", scan_unknown_bits,
+                     scan_unknown_edges, scan_unknown_first, scan_unknown_last));
+    end
+
+    // Updates that the samples played should have brought
+    $display("played %0d samples: %0d power-ups, %0d edges with VDD_TRK down, %0d weight updates, %0d first after a power-up",
+             last_sample, power_ups, off_edges, updates_seen, first_after_up_checked);
+    if (last_sample == sample_count && expected_weights.size() != 0) begin
+      fail($sformatf("%0d weight updates of the case never came", expected_weights.size()));
+    end
+    if (last_sample == sample_count && power_ups < 3) fail($sformatf("only %0d power-ups seen", power_ups));
+    if (last_sample == sample_count && first_after_up_checked == 0) fail("no update followed a power-up");
+    if (errors == 0) begin
+      $display("power-cycle simulation PASS");
+    end else begin
+      $display("power-cycle simulation FAIL: %0d faults", errors);
+      $error("power-cycle simulation failed");
+    end
+    $finish;
+  end
+
+endmodule
