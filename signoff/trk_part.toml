@@ -64,7 +64,7 @@ load_ff = 15.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after the first placement, and until then the RTL ties the scan outputs low"
+reason = "every register becomes its scan twin after the floorplan, and four chains, stitched by location after the first placement, replace the RTL's tied scan outputs"
 
 # Reset
 [[crossing]]

@@ -8,6 +8,10 @@ foreach {layer adjustment} $part_route_adjustments {
 # Spread the logic once, with the ports left out
 global_placement -skip_io -density $part_place_density
 
+# Stitch the scan chains by location
+stitch_scan_chains
+write_scan_chains [file join $out scan_chains.txt]
+
 # Move the ports next to the logic that they drive
 source [file join $flow_dir pins.tcl]
 

@@ -24,10 +24,15 @@ foreach lib $sram_slow_libs {
 read_verilog $::env(NETLIST)
 link_design trk_part
 read_sdc $::env(SDC)
+# Free the scan enable, which the functional constraints hold at 0, so that repair buffers its
+# fanout and times the shift paths for hold.
+unset_case_analysis [get_ports scan_en]
 set_kit_rc
 set_dont_use $dont_use_cells
 
 source [file join $flow_dir floorplan.tcl]
+source [file join $flow_dir scan.tcl]
+swap_scan_flops
 save_stage 1_floorplan
 
 source [file join $flow_dir macros.tcl]
