@@ -43,5 +43,10 @@ set_input_delay {*}$clk_outside -min 0.0 $clk_inputs
 set_output_delay {*}$clk_outside -max 20.0 $clk_outputs
 set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
 
+# Reset masks
+# est_ready, apb_pready and apb_pslverr pass rst_n and presetn through gates alone. The
+# tester moves a reset only between shift sequences, so these paths are false in shift.
+set_false_path -from [get_ports {rst_n presetn}] -to [get_ports {est_ready apb_pready apb_pslverr}]
+
 # APB crossing
 source [file join [file dirname [info script]] apb_crossing.sdc]

@@ -16,7 +16,11 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch 48.0 -spacing 12.0 -
   -nets {VDD VSS VDD_TRK}
 add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch 39.0 -spacing 5.0 -offset 6.0 \
   -nets {VDD_TRK VSS VDD}
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# Keep each rail's via stack two cuts wide
+# A stack as wide as the strap closes Metal2 to Metal5 for ten tracks under every VDD and VSS
+# strap, which overflowed global routing in the logic at the spine's centre. Two cuts carry a
+# row's current with a drop of microvolts.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Join the partitions' TopMetal1 supply pins from TopMetal2

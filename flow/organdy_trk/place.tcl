@@ -89,10 +89,19 @@ set spine_ux [ord::dbu_to_microns [[[lindex $partitions 1] getBBox] xMin]]
 set core_lx [ord::dbu_to_microns [$core xMin]]
 set core_ux [ord::dbu_to_microns [$core xMax]]
 create_blockage -region [list [expr {$core_lx + $top_channel_mouth}] $arm_ly $spine_lx $arm_uy]
-create_blockage -region [list $spine_ux $arm_ly [expr {$core_ux - $top_channel_mouth}] $arm_uy]
+
+# Keep logic out of the channel's east end in the spine
+# The transmit, estimate and APB buses turn off their pin heights there. With logic in the way,
+# their band ran out of horizontal tracks by one to three on a few gcell edges within 210 um of
+# the partitions' edge.
+set bus_entry 240.0
+create_blockage -region [list [expr {$spine_ux - $bus_entry}] $arm_ly [expr {$core_ux - $top_channel_mouth}] $arm_uy]
 
 # Place by timing
 global_placement -timing_driven -routability_driven -density $top_place_density
+
+# Stitch the scan chains by location
+stitch_scan_chains $out/scan_chains.txt
 
 # Buffer the ports, then repair slew, capacitance and fanout
 estimate_parasitics -placement

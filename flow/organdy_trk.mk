@@ -1,0 +1,59 @@
+# Top layout from placement to sign-off
+
+TOP_PNR := $(PNR_DIR)/$(TOP)
+TOP_FINAL_DEF := $(TOP_PNR)/final.def
+TOP_GDS := $(TOP_PNR)/final.gds
+TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
+TOP_ROUTE_SCRIPTS := flow/settings.tcl $(addprefix flow/$(TOP)/,run_route.tcl cts.tcl route.tcl finish.tcl) \
+  $(addprefix constraints/$(TOP)/,func.sdc flow.sdc apb_crossing.sdc)
+TOP_PICTURE := doc/images/$(TOP)_routed.png
+PART_FINAL_DIR := $(PNR_DIR)/$(PART)
+PART_FINAL_GDS := $(PART_FINAL_DIR)/final.gds
+PYTHON_EXE ?= python3
+
+.PHONY: route-top gds-top signoff-top signoff-top-quick picture-top
+
+# Clock trees, routing and finish, on six threads
+$(TOP_PNR)/route_inputs.sha256: FORCE
+	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(LIBERTY) $(LEF)" $(TOP_ROUTE_SCRIPTS) \
+	  $(wildcard $(PART_FINAL_DIR)/$(PART)_*.lib)
+
+$(TOP_FINAL_DEF): THREADS = 6
+$(TOP_FINAL_DEF): $(TOP_PNR)/route_inputs.sha256 $(TOP_PNR)/place.done
+	@echo "routing: $(TOP)"
+	@rm -f $@ $(TOP_PNR)/congestion*.rpt
+	@OUT=$(TOP_PNR) SDC=constraints/$(TOP)/func.sdc PART_DIR=$(PART_FINAL_DIR) $(PNR_RUN) -log $(TOP_PNR)/route.log \
+	  flow/$(TOP)/run_route.tcl >/dev/null || { tail -n 30 $(TOP_PNR)/route.log; exit 1; }
+	@test -s $@ || { echo "routing: no $@"; exit 1; }
+	@grep -E "^(worst slack|tns)" $(TOP_PNR)/route.log | tail -n 3
+
+route-top: $(TOP_FINAL_DEF)
+
+# Stream, with the kit's cells and the partition's layout, which holds its SRAMs
+# The partition's layout is taken by its content as it stands, so that streaming the top
+# never rebuilds the partition.
+$(TOP_PNR)/part_gds.sha256: FORCE
+	@scripts/stamp $@ $(PART_FINAL_GDS) $(PART_FINAL_DIR)/$(PART).lef
+
+$(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_PNR)/part_gds.sha256 flow/def2gds.py
+	@echo "stream: $(TOP)"
+	@$(PYTHON_EXE) flow/def2gds.py --def $< --lef $(TECH_LEF) $(CELL_LEF) $(PART_FINAL_DIR)/$(PART).lef \
+	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PART_FINAL_GDS) --out $@
+
+gds-top: $(TOP_GDS)
+
+# Whole sign-off, and a quick run of the checks that need no GDS and no partition run
+signoff-top: $(TOP_FINAL_DEF) $(TOP_GDS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(TOP_SIGNOFF)
+
+signoff-top-quick: $(TOP_FINAL_DEF)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks,routing,placement,grid,ir \
+	  --out $(TOP_SIGNOFF)_quick
+
+# Picture of the routed top
+$(TOP_PICTURE): $(TOP_FINAL_DEF) flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$< PART_LEF=$(PART_FINAL_DIR)/$(PART).lef IMAGE=$@ WIDTH=600 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl >$(TOP_PNR)/picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_PNR)/picture.log; exit 1; }
+
+picture-top: $(TOP_PICTURE)
