@@ -3,6 +3,7 @@
 include tools/sim.mk
 
 OWN_DIR ?= $(BUILD)/own
+PLACED_DIR := $(BUILD)/own/placed
 STA ?= sta
 OPENROAD ?= openroad -no_init -no_splash -exit
 SEED ?= 1
@@ -10,10 +11,10 @@ SEED ?= 1
 # Final netlists and parasitics of both levels, or placed ones until routing is done
 TOP_LAYOUT := $(PNR_DIR)/$(TOP)
 PART_LAYOUT := $(PNR_DIR)/$(PART)
-CHECK_TOP_NETLIST ?= $(if $(wildcard $(TOP_LAYOUT)/final.v),$(TOP_LAYOUT)/final.v,$(OWN_DIR)/placed/$(TOP).v)
-CHECK_PART_NETLIST ?= $(if $(wildcard $(PART_LAYOUT)/final.v),$(PART_LAYOUT)/final.v,$(OWN_DIR)/placed/$(PART).v)
-CHECK_TOP_SPEF ?= $(if $(wildcard $(TOP_LAYOUT)/final.spef),$(TOP_LAYOUT)/final.spef,$(OWN_DIR)/placed/$(TOP).spef)
-CHECK_PART_SPEF ?= $(if $(wildcard $(PART_LAYOUT)/final.spef),$(PART_LAYOUT)/final.spef,$(OWN_DIR)/placed/$(PART).spef)
+CHECK_TOP_NETLIST ?= $(if $(wildcard $(TOP_LAYOUT)/final.v),$(TOP_LAYOUT)/final.v,$(PLACED_DIR)/$(TOP).v)
+CHECK_PART_NETLIST ?= $(if $(wildcard $(PART_LAYOUT)/final.v),$(PART_LAYOUT)/final.v,$(PLACED_DIR)/$(PART).v)
+CHECK_TOP_SPEF ?= $(if $(wildcard $(TOP_LAYOUT)/final.spef),$(TOP_LAYOUT)/final.spef,$(PLACED_DIR)/$(TOP).spef)
+CHECK_PART_SPEF ?= $(if $(wildcard $(PART_LAYOUT)/final.spef),$(PART_LAYOUT)/final.spef,$(PLACED_DIR)/$(PART).spef)
 CHECK_TOP_DEF ?= $(firstword $(wildcard $(TOP_LAYOUT)/final.def) $(TOP_LAYOUT)/5_place.def)
 CHECK_PART_DEF ?= $(firstword $(wildcard $(PART_LAYOUT)/final.def) $(PART_LAYOUT)/5_place.def)
 CHECK_TOP_CHAINS ?= $(TOP_LAYOUT)/scan_chains.txt
@@ -38,14 +39,15 @@ FLAT_SPEF_slow := $(OWN_DIR)/merged/flat_slow.spef
 FLAT_SPEF_fast := $(if $(and $(filter $(CHECK_TOP_SPEF_slow),$(CHECK_TOP_SPEF_fast)),\
   $(filter $(CHECK_PART_SPEF_slow),$(CHECK_PART_SPEF_fast))),$(FLAT_SPEF_slow),$(OWN_DIR)/merged/flat_fast.spef)
 FLAT_SPEFS := $(sort $(FLAT_SPEF_slow) $(FLAT_SPEF_fast))
+SPEF_INPUTS := $(sort $(CHECK_TOP_SPEF_slow) $(CHECK_TOP_SPEF_fast) $(CHECK_PART_SPEF_slow) $(CHECK_PART_SPEF_fast))
 
 # Parasitics estimated from placement stand before routing, with ideal clocks
-CHECK_ESTIMATED := $(if $(filter $(OWN_DIR)/placed/%,$(CHECK_TOP_SPEF) $(CHECK_PART_SPEF)),1,0)
-CHECK_CLOCK_TREE ?= $(if $(filter $(OWN_DIR)/placed/%,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)),0,1)
+CHECK_ESTIMATED := $(if $(filter $(PLACED_DIR)/%,$(CHECK_TOP_SPEF) $(CHECK_PART_SPEF)),1,0)
+CHECK_CLOCK_TREE ?= $(if $(filter $(PLACED_DIR)/%,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)),0,1)
 
 define own_inputs
 @echo "$(1): top $(CHECK_TOP_NETLIST), partition $(CHECK_PART_NETLIST)"
-@$(if $(filter $(OWN_DIR)/placed/%,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)),echo "$(1): note: the placed netlist stands in for the final one",true)
+@$(if $(filter $(PLACED_DIR)/%,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)),echo "$(1): note: the placed netlist stands in for the final one",true)
 endef
 
 .PHONY: own-checks own-bad-inputs check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew \
@@ -61,29 +63,34 @@ own-checks:
 	exit $$status
 
 # Placed netlists and estimated parasitics
-$(OWN_DIR)/placed/$(TOP).v: $(TOP_LAYOUT)/5_place.def $(CHECK_PART_LEF)
+$(PLACED_DIR)/$(TOP).v: $(TOP_LAYOUT)/5_place.def $(CHECK_PART_LEF)
 	@mkdir -p $(@D)
 	@NETLIST_LEF="$(LEF) $(CHECK_PART_LEF)" NETLIST_DEF=$< NETLIST_OUT=$@ \
 	  $(OPENROAD) scripts/write_netlist.tcl >$(@D)/$(TOP)_netlist.log 2>&1 || { tail -n 20 $(@D)/$(TOP)_netlist.log; exit 1; }
 
-$(OWN_DIR)/placed/$(PART).v: $(PART_LAYOUT)/5_place.def
+$(PLACED_DIR)/$(PART).v: $(PART_LAYOUT)/5_place.def
 	@mkdir -p $(@D)
 	@NETLIST_LEF="$(LEF)" NETLIST_DEF=$< NETLIST_OUT=$@ \
 	  $(OPENROAD) scripts/write_netlist.tcl >$(@D)/$(PART)_netlist.log 2>&1 || { tail -n 20 $(@D)/$(PART)_netlist.log; exit 1; }
 
-$(OWN_DIR)/placed/$(TOP).spef: $(TOP_LAYOUT)/5_place.def $(CHECK_PART_LEF) $(CHECK_PART_LIB_SLOW)
+$(PLACED_DIR)/$(TOP).spef: $(TOP_LAYOUT)/5_place.def $(CHECK_PART_LEF) $(CHECK_PART_LIB_SLOW)
 	@mkdir -p $(@D)
 	@LEVEL=$(TOP) DEF=$< SPEF=$@ EXTRA_LEF=$(CHECK_PART_LEF) EXTRA_LIB=$(CHECK_PART_LIB_SLOW) \
 	  $(OPENROAD) tests/estimate_spef.tcl >$(@D)/$(TOP)_spef.log 2>&1 || { tail -n 20 $(@D)/$(TOP)_spef.log; exit 1; }
 
-$(OWN_DIR)/placed/$(PART).spef: $(PART_LAYOUT)/5_place.def
+$(PLACED_DIR)/$(PART).spef: $(PART_LAYOUT)/5_place.def
 	@mkdir -p $(@D)
 	@LEVEL=$(PART) DEF=$< SPEF=$@ $(OPENROAD) tests/estimate_spef.tcl >$(@D)/$(PART)_spef.log 2>&1 \
 	  || { tail -n 20 $(@D)/$(PART)_spef.log; exit 1; }
 
-.SECONDEXPANSION:
-$(OWN_DIR)/merged/flat_%.spef: $$(CHECK_TOP_SPEF_$$*) $$(CHECK_PART_SPEF_$$*) tests/merge_spef.py
-	@mkdir -p $(@D)
+# Merge again whenever the files named, or their contents, change
+.PRECIOUS: $(OWN_DIR)/merged/flat_%.inputs
+$(OWN_DIR)/merged/flat_%.inputs: FORCE
+	@scripts/stamp $@ --text "$(CHECK_TOP_SPEF_$*) $(CHECK_PART_SPEF_$*)" $(CHECK_TOP_SPEF_$*) $(CHECK_PART_SPEF_$*)
+
+$(OWN_DIR)/merged/flat_%.spef: $(OWN_DIR)/merged/flat_%.inputs tests/merge_spef.py
+	@test -s $(CHECK_TOP_SPEF_$*) && test -s $(CHECK_PART_SPEF_$*) \
+	  || { echo "no parasitics $(CHECK_TOP_SPEF_$*) $(CHECK_PART_SPEF_$*)"; exit 1; }
 	@python3 tests/merge_spef.py $(CHECK_TOP_SPEF_$*) $(CHECK_PART_SPEF_$*) -o $@
 
 # Every partition output through one clamp and nothing else
@@ -121,7 +128,7 @@ sim-scan: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
 
 # Setup and hold across the hierarchy, every mode at the slow and fast corners
 define timing_mode
-timing-flat-$(1): $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(FLAT_SPEFS)
+timing-flat-$(1): $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(SPEF_INPUTS) $(FLAT_SPEFS)
 	$$(call own_inputs,flat timing $(1))
 	@mkdir -p $(OWN_DIR)/timing/$(1)
 	@status=0; \
@@ -135,7 +142,7 @@ endef
 $(foreach mode,$(CHECK_MODES),$(eval $(call timing_mode,$(mode))))
 
 # The modes run side by side, each timer on one thread
-timing-flat: $(FLAT_SPEFS)
+timing-flat: $(SPEF_INPUTS) $(FLAT_SPEFS)
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
 	for mode in $(CHECK_MODES); do \
@@ -155,7 +162,7 @@ SKEW_RUN = LEVEL=$(1) MODE=func SDC=constraints/$(if $(filter $(PART),$(1)),$(PA
   SKEW_LIMIT_NS=$(if $(filter 1,$(CHECK_CLOCK_TREE)),$(CHECK_SKEW_LIMIT_NS)) REPORT_DIR=$(OWN_DIR)/skew/$(1) \
   $(STA) -no_init -exit tests/flat_timing.tcl >$(OWN_DIR)/skew/$(1).log 2>&1
 
-check-skew: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(FLAT_SPEFS)
+check-skew: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(SPEF_INPUTS) $(FLAT_SPEFS)
 	$(call own_inputs,clock skew)
 	@mkdir -p $(OWN_DIR)/skew
 	@status=0; \
