@@ -45,7 +45,7 @@ TOP_PLACED := $(PNR_DIR)/$(TOP)/5_place.def
 PART_VIEWS := $(PNR_DIR)/$(PART)/$(PART).lef $(PNR_DIR)/$(PART)/$(PART)_slow.lib
 
 .PHONY: all synth-part synth-top cells taps lint bench place-part place-top check-placed check-floorplan \
-  check-taps equiv-part equiv-placed early early-part early-top ci clean FORCE
+  check-taps equiv-part equiv-placed early early-part early-top ci signoff clean FORCE
 
 all: synth-part synth-top cells
 
@@ -196,12 +196,14 @@ early: early-part early-top
 early-part: $(PART_NETLIST)
 	$(SIGNOFF) run signoff/$(PART).toml -j $(THREADS) --early $(if $(wildcard $(PART_PLACED)),$(PART_PLACED),$(PART_NETLIST))
 
-# The placed partition brings its slow view alone, which then stands at every corner
-PART_SLOW_VIEW := $(word 2,$(PART_VIEWS))
+# The top's early run takes the partition's routed views where they exist,
+# else the placed partition's slow view at every corner
+PART_PLACED_VIEW := $(PNR_DIR)/$(PART)/$(PART)_placed_slow.lib
+PART_EARLY_VIEWS := $(if $(wildcard $(PNR_DIR)/$(PART)/$(PART)_typ.lib),,$(if $(wildcard $(PART_PLACED_VIEW)),\
+  -D part_slow_lib=$(PART_PLACED_VIEW) -D part_typical_lib=$(PART_PLACED_VIEW) -D part_fast_lib=$(PART_PLACED_VIEW)))
 
 early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_NETLIST) $(if $(wildcard $(PART_SLOW_VIEW)),\
-	  -D part_typical_lib=$(PART_SLOW_VIEW) -D part_fast_lib=$(PART_SLOW_VIEW))
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_NETLIST) $(PART_EARLY_VIEWS)
 
 # Continuous integration
 ci:
@@ -211,3 +213,13 @@ clean:
 	rm -rf $(SYNTH_DIR) $(CHECK_DIR) $(BUILD)/equiv $(BUILD)/bench $(BUILD)/lint $(BUILD)/ci
 
 FORCE:
+
+# Every level from its sources to GDS and a whole sign-off run, one level at
+# a time, then the project's own checks on the final netlists
+signoff:
+	@$(MAKE) --no-print-directory signoff-part
+	@$(MAKE) --no-print-directory signoff-top
+	@$(MAKE) --no-print-directory own-checks
+
+# Layout after placement, and the project's own checks
+include flow/trk_part.mk flow/organdy_trk.mk tests/checks.mk

@@ -12,6 +12,21 @@ foreach master $sram_masters {
   lappend sram_lefs $kit_ref/sg13g2_sram/lef/$master.lef
   lappend sram_slow_libs $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+
+# Liberty of each corner, cells first
+set corner_suffixes {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typical {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+proc corner_libs {corner} {
+  lassign [dict get $::corner_suffixes $corner] cell_suffix sram_suffix
+  set libs [list $::kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
+  foreach master $::sram_masters {
+    lappend libs $::kit_ref/sg13g2_sram/lib/${master}_$sram_suffix.lib
+  }
+  return $libs
+}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -55,9 +70,9 @@ set part_utilization 0.52
 set part_utilization_tolerance 0.02
 set part_aspect 1.2
 set part_aspect_tolerance 0.05
-# Placed over synthesized cell area, measured on the last placement. Update it when the
-# placed utilization leaves the tolerance.
-set part_place_growth 1.04
+# Placed over synthesized cell area, scan twins included, measured on the last placement. Update
+# it when the placed utilization leaves the tolerance.
+set part_place_growth 1.17
 set part_core_margin {6.72 7.56}
 set part_sram_halo {10.0 20.0}
 set part_port_side east
@@ -90,3 +105,22 @@ set top_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMet
 # Placement
 set part_place_density 0.60
 set top_place_density 0.65
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree's drivers as well.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# Timing repair
+# Hold into the SRAMs needs 0.1 ns in hand, and the same margin covers the router's detours.
+set hold_margin 0.1
+set setup_margin 0.05
+
+# Extraction, by the kit's nominal rules
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set rcx_rules $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Finish
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell sg13g2_antennanp
+set antenna_ratio_margin 30

@@ -47,6 +47,10 @@ $(PART_VIEWS_DONE): $(foreach corner,$(PART_CORNERS),$(PART_PNR)/view_$(corner).
 
 views-part: $(PART_VIEWS_DONE)
 
+# The top places against the routed views
+$(PART_VIEWS): $(PART_VIEWS_DONE)
+	@test -s $@ || { echo "views: no $@"; exit 1; }
+
 # Whole sign-off, and a quick look at slack and limits between layouts
 signoff-part: $(PART_FINAL_DEF) $(PART_GDS)
 	$(SIGNOFF) run signoff/$(PART).toml -j 4 --out $(PART_SIGNOFF)

@@ -125,6 +125,25 @@ proc scan_serpentine {units} {
   return $order
 }
 
+# Follow a reset net back through buffers to a tie cell or to logic
+proc reset_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "none"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return "tie"
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return "logic"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return "none"
+}
+
 # Move the last flop that has a reset to the chain's end
 # A flop without reset (its RESET_B on a tie cell) would leave scan_out
 # unknown in functional mode until its first load, so no chain ends on one.
@@ -135,12 +154,7 @@ proc end_on_reset_flop {flops} {
     if {[string match *meta_q* [$flop getName]] || [string match *sync_q* [$flop getName]]} {
       continue
     }
-    set reset_net [[$flop findITerm RESET_B] getNet]
-    if {$reset_net eq "NULL"} {
-      continue
-    }
-    set driver [$reset_net getFirstOutput]
-    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    if {[reset_source [[$flop findITerm RESET_B] getNet]] ne "logic"} {
       continue
     }
     return [concat [lreplace $flops $index $index] [list $flop]]

@@ -47,6 +47,8 @@ save_stage 4_pdn
 source [file join $flow_dir place.tcl]
 save_stage 5_place
 
-# Write the views that the top places against
-write_abstract_lef -bloat_occupied_layers $out/trk_part.lef
-write_timing_model -library_name trk_part_slow -cell_name trk_part $out/trk_part_slow.lib
+# Write placed views for an early look at the top
+# The top is laid out against the routed views of views.tcl, which these
+# names must never overwrite.
+write_abstract_lef -bloat_occupied_layers $out/trk_part_placed.lef
+write_timing_model -library_name trk_part_placed_slow -cell_name trk_part $out/trk_part_placed_slow.lib
