@@ -73,8 +73,8 @@ First review
      - high
      - In ``test_mode`` the clamps are open, the partition reset follows
        ``rst_n`` and ``trk_pwr_req`` is held high.
-     - the scan shift simulation through every chain on the final netlist
-       (not built yet: scan is inserted after the first placement)
+     - the scan shift simulation through every chain on the final netlists
+       (``make sim-scan``)
    * - DR-7
      - Power-good falls while a block result is due. The clamps close only
        after the synchronizer and the isolation register, and an unknown
@@ -84,7 +84,7 @@ First review
        ``trk_pwr_good`` pin, an asynchronous path with a maximum-delay
        bound.
      - ``test=power`` with an unexpected loss, and the four-state
-       power-cycle simulation on the final netlist (not built yet)
+       power-cycle simulation on the final netlist (``make sim-power-cycle``)
    * - DR-8
      - ``rst_n`` held low with ``presetn`` high while the host reads a clk
        domain counter. The handshake never completes, or a write is lost.
@@ -167,8 +167,10 @@ Second review
      - A result is discarded when the four ``acc_valid`` differ, or when a
        loss or a closed clamp is seen between its capture and its commit,
        which is at least three cycles later.
-     - ``test=power`` (loss while a result is in flight; see the miss list
-       in the runs table for how closely the bench can time it)
+     - ``test=power`` and ``make sim-power-cycle`` check that no corrupt
+       weight is committed around a loss. Neither times a loss to the
+       capture edge of a result, so no test reaches the cancel path yet (a
+       miss listed in ``signoff/pending``)
    * - R2-4
      - The DDC bank restarts its stream without a tracker reset. The frame's
        later pilot windows are then read at positions of the old count, and

@@ -21,6 +21,11 @@ gds = "build/pnr/organdy_trk/final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# Decks
+# The top has over 10,000 cells, so drc runs the kit's main rules as at a release.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
@@ -49,12 +54,18 @@ lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
+# Byte offset of the APB address
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, and the slave ignores bits 1:0 of the byte address"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after the first placement, and until then the RTL ties the scan outputs low"
+reason = "every register of the top becomes its scan twin after the floorplan, and three chains (two on clk, one on pclk), stitched by location after the first placement, replace the tie cell that held scan_out[2:0] low"
 
 # Resets
 [[crossing]]
@@ -84,13 +95,6 @@ scheme = "qualified"
 from = ["u_apb.u_clk_side.data_q", "u_apb.u_clk_side.error_q"]
 reason = "held from before the acknowledge rises, captured at the synchronized acknowledge"
 
-# Partition scan outputs
-[[crossing]]
-scheme = "static"
-from = ["u_part*.scan_out"]
-to = ["scan_out"]
-reason = "each partition ties its scan outputs low until its chains are stitched, so its timing view gives them no clock"
-
 # Power-good
 [[crossing]]
 scheme = "synchroniser"
@@ -109,5 +113,5 @@ reason = "the pin closes the clamps through gates alone and sets the power-loss 
 # and VSS over the partitions.
 [power]
 sources.VDD = [["TopMetal2", 1800.0, 2051.24], ["TopMetal2", 2400.0, 2051.24], ["TopMetal2", 1800.0, 62.24], ["TopMetal2", 2400.0, 62.24]]
-sources.VDD_TRK = [["TopMetal2", 489.2, 2064.24], ["TopMetal2", 3510.8, 2064.24], ["TopMetal2", 489.2, 36.24], ["TopMetal2", 3510.8, 36.24]]
-sources.VSS = [["TopMetal2", 689.2, 2038.24], ["TopMetal2", 3710.8, 2038.24], ["TopMetal2", 689.2, 49.24], ["TopMetal2", 3710.8, 49.24]]
+sources.VDD_TRK = [["TopMetal2", 462.8, 2064.24], ["TopMetal2", 3537.2, 2064.24], ["TopMetal2", 462.8, 36.24], ["TopMetal2", 3537.2, 36.24]]
+sources.VSS = [["TopMetal2", 662.8, 2038.24], ["TopMetal2", 3737.2, 2038.24], ["TopMetal2", 662.8, 49.24], ["TopMetal2", 3737.2, 49.24]]
