@@ -305,18 +305,16 @@ module trk_normalizer (
     end
   end
 
-  // Check the invariants once reset has acted
-  always_comb begin
-    if (rst_n) begin
-      // A normalizer commit is a weight update
-      a_commit: assert final (!weight_update_event || wgt_update);
+  // Check the invariants at clock edges once reset has acted
+  // Sampled at edges rather than combinationally, so that a random start
+  // state before the first reset is never judged.
+  a_commit: assert property (@(posedge clk) disable iff (!rst_n) !weight_update_event || wgt_update);
 
-      // Steps stay within the schedule
-      a_step: assert final (step <= STEP_COMMIT);
+  // Steps stay within the schedule
+  a_step: assert property (@(posedge clk) disable iff (!rst_n) step <= STEP_COMMIT);
 
-      // One Newton step keeps y1 in its range
-      a_refined: assert final (step <= STEP_REFINE || (multiplier >= 16'd32767 && multiplier <= 16'd65513));
-    end
-  end
+  // One Newton step keeps y1 in its range
+  a_refined: assert property (@(posedge clk) disable iff (!rst_n)
+    step <= STEP_REFINE || (multiplier >= 16'd32767 && multiplier <= 16'd65513));
 
 endmodule

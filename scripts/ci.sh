@@ -23,9 +23,9 @@ step() {
   fi
 }
 
-# Judge lock, design and bench at both levels
+# Judge lock, design, bench and coverage at both levels
 for level in trk_part organdy_trk; do
-  step "function $level" signoff run "signoff/$level.toml" -j "${THREADS:-4}" --only lock,design,bench --out "build/ci/$level.function"
+  step "function $level" signoff run "signoff/$level.toml" -j "${THREADS:-4}" --only lock,design,bench,coverage --out "build/ci/$level.function"
 done
 
 # Draw mutants at each level once its bench passes
