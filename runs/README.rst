@@ -91,3 +91,75 @@ that of the cells and macros, in um^2.
      - 0.0986
      -
      - 3,912,734
+   * - `route_part <route_part.rst>`_
+     - ``trk_part``
+     - placement with scan
+     - +0.82
+     - 0.0
+     - not timed
+     - 0.0999
+     -
+     - 478,883
+   * - `route_part <route_part.rst>`_
+     - ``trk_part``
+     - clock tree and repair
+     - +0.70
+     - 0.0
+     - +0.10 (both)
+     -
+     -
+     - 487,230
+   * - `route_part <route_part.rst>`_
+     - ``trk_part``
+     - global route
+     - +0.93
+     - 0.0
+     - +0.10 (both)
+     - 0
+     -
+     - 490,180
+   * - `route_part <route_part.rst>`_
+     - ``trk_part``
+     - detailed route, fill and sign-off
+     - +1.06
+     - 0.0
+     - +0.07 (fast)
+     - 0
+     - 0
+     - 490,196
+   * - `route_top <route_top.rst>`_
+     - ``organdy_trk``
+     - placement with scan
+     - +0.30
+     - 0.0
+     - not timed
+     - 0.142
+     -
+     - 4,230,863
+   * - `route_top <route_top.rst>`_
+     - ``organdy_trk``
+     - clock trees and repair
+     - +0.31
+     - 0.0
+     - +0.05 (both)
+     -
+     -
+     -
+   * - `route_top <route_top.rst>`_
+     - ``organdy_trk``
+     - global route
+     - +0.37
+     - 0.0
+     - +0.08 (both)
+     - 0
+     -
+     -
+   * - `route_top <route_top.rst>`_
+     - ``organdy_trk``
+     - detailed route, fill and sign-off
+     - +0.29
+     - 0.0
+     - +0.07 (fast)
+     - 0
+     - 0
+     - 4,241,748
