@@ -208,3 +208,42 @@ database but not shifted in simulation, and the sign-off crossings check does
 not search the shift mode. The drc check ran without the density rules. The
 scan enable tree is deeper than it needs to be (13 levels for 1,714 pins),
 which costs nothing at the 40 ns shift period.
+
+Sign-off after the assertion fix
+--------------------------------
+
+The gatesim failure was in the normalizer's assertions, not in the layout.
+They were combinational and guarded by the synchronized reset, which itself
+starts at a random value, so they judged the random start state before the
+first clock edge. They are now concurrent assertions sampled at clock edges
+and disabled in reset, and the bench falls into reset at time 0 (commit
+``1da4d0b``, no logic change). The layout was not touched. The next whole
+run then failed only ``record``, on its stale pending row, and the run after
+that passed, with ``--record`` writing the partition's rows of
+``runs/signoff.csv``::
+
+    PASS  gatesim      22 of 22 items passed, 1358 s
+    PASS  mutants      2 of 2 items passed, 1850 s
+    SIGNOFF PASS trk_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the fix
+     - After
+   * - gatesim
+     - 0 of 22 items (assertions at 0 to 4 ns)
+     - 22 of 22
+   * - mutants, all and control
+     - 26 of 30 and 19 of 20
+     - 26 of 30 and 19 of 20
+   * - setup slack, hold slack
+     - +1.062 ns, +0.070 ns
+     - +1.062 ns, +0.070 ns
+   * - verdict
+     - FAIL
+     - PASS
+
+The scan chains were shifted in simulation later, on the final netlist, by
+``make sim-scan`` (all 19 chains of the block pass).
