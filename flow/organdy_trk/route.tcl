@@ -54,7 +54,10 @@ global_route -congestion_iterations 100 -critical_nets_percentage 0 -congestion_
 repair_antennas sg13g2_antennanp -ratio_margin 30
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+
+# Keep 15% of slew and capacitance in hand, since sign-off's slow corner
+# scales the extracted capacitance by 1.12 over the flow's nominal rules.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
