@@ -163,3 +163,12 @@ that of the cells and macros, in um^2.
      - 0
      - 0
      - 4,241,748
+   * - `route_top <route_top.rst>`_
+     - ``organdy_trk``
+     - sign-off after the chain-end and capacitance fixes
+     - +0.72
+     - 0.0
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 428,410

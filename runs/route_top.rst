@@ -376,3 +376,49 @@ The project's own checks then passed on the final netlists of both levels
 (``make own-checks``): clamps, power cycling, reset, the shift of all 19
 chains, flat timing in every mode (setup +0.661 ns at slow, hold +0.033 ns
 at fast) and the layout figures.
+
+Capacitance margin and the passing sign-off run
+-----------------------------------------------
+
+The next whole run of the top failed one electrical item on the rerouted
+layout::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst input7720/X 310.7 fF (at most 300)
+
+``input7720`` is the port buffer of ``est_data[19]``. The flow repairs
+against its nominal extraction, and sign-off scales the capacitance by 1.12
+at the slow corner, so a net that the flow left at 277 fF read 311 fF.
+``route.tcl`` now runs ``repair_design`` after global routing with 15% of
+slew and capacitance margin. The top was rebuilt in under a minute, the own
+checks passed again on it (flat setup +0.567 ns at slow, hold +0.031 ns at
+fast), and the whole run then passed after the partition's own passing run::
+
+    PASS  electrical   28 of 28 items passed, 524 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS organdy_trk: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - capacitance items
+     - 3 failed (one pin in each mode)
+     - 28 of 28 electrical items pass
+   * - setup slack at slow, hold slack at fast
+     - +0.58 ns, +0.08 ns
+     - +0.717 ns, +0.094 ns
+   * - IR drop, worst supply
+     - 0.21%
+     - 0.209% (2.5 mV)
+   * - power of the workload
+     - 36.9 mW
+     - 36.0 mW
+
+Two mutants survive in the top's draw (28 of 30 caught). One delays
+``token_last`` in ``trk_part`` by a cycle, which matters only if a window's
+first read follows the previous window's last read in the very next cycle,
+and the scheduler always leaves at least three cycles between windows. The
+other holds a bit of the reference generator's start distance at 1, and with
+three taps that compare depends on the sign bit alone.
