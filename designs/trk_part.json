@@ -9,6 +9,7 @@
     "rtl/trk_part_energy.sv",
     "rtl/trk_part_lane.sv",
     "rtl/trk_part_smoother.sv",
+    "rtl/trk_reset_mux.sv",
     "rtl/trk_reset_sync.sv",
     "rtl/trk_sram_256x32.sv",
     "rtl/trk_sram_512x64.sv",

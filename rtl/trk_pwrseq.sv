@@ -242,10 +242,17 @@ module trk_pwrseq (
 
   // Drive the rail and partition controls
   assign trk_pwr_req = test_mode || power_request_q;
-  assign part_rst_n = test_mode ? rst_n_pin : part_reset_n_q;
   assign parts_up = parts_up_q;
   assign abandon = abandon_q;
   assign isolation_seen = isolation_q || loss_sync;
+
+  // Bypass the partition reset in test mode
+  trk_reset_mux u_part_reset_bypass (
+    .released_n(part_reset_n_q),
+    .rst_n     (rst_n_pin),
+    .test_mode (test_mode),
+    .rst_n_out (part_rst_n)
+  );
 
   // Register the read data
   logic        status_open;

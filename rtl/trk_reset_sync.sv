@@ -19,6 +19,11 @@ module trk_reset_sync (
   );
 
   // Bypass in test mode, so that scan controls the reset
-  assign rst_n_out = test_mode ? rst_n : released;
+  trk_reset_mux u_bypass (
+    .released_n(released),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n_out)
+  );
 
 endmodule

@@ -27,41 +27,11 @@ link_design organdy_trk
 set_kit_rc
 set_dont_use $dont_use_cells
 
-# Fold the gate that repeats the clk reset bypass
-# Synthesis built the bypass as a mux and an a21o that ANDs rst_n with the synchronized reset and
-# ORs in the mux, which equals the mux alone. Through that a21o the raw rst_n reached every clk
-# register in functional mode, so the a21o is removed and the mux drives its net.
-set block [ord::get_db_block]
-foreach gate [$block getInsts] {
-  if {![string match sg13g2_a21o_* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set select_net [[$gate findITerm B1] getNet]
-  set mux_output [$select_net getFirstOutput]
-  if {$mux_output eq "NULL" || [llength [$select_net getITerms]] != 2} {
-    continue
-  }
-  set mux [$mux_output getInst]
-  if {![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
-    continue
-  }
-  set mux_inputs [lsort [list [[$mux findITerm A0] getNet] [[$mux findITerm A1] getNet]]]
-  set gate_inputs [lsort [list [[$gate findITerm A1] getNet] [[$gate findITerm A2] getNet]]]
-  if {$mux_inputs ne $gate_inputs} {
-    continue
-  }
-  set reset_net [[$gate findITerm X] getNet]
-  puts "Folded [$gate getName] into [$mux getName] on [$reset_net getName]"
-  odb::dbInst_destroy $gate
-  $mux_output disconnect
-  $mux_output connect $reset_net
-  odb::dbNet_destroy $select_net
-}
-
 source [file join $flow_dir floorplan.tcl]
 save_stage 1_floorplan
 
 source [file join $flow_dir scan.tcl]
+source [file join $flow_dir .. scan_enable.tcl]
 swap_scan_flops
 
 # Read the constraints, which name pins of the scan flops
