@@ -64,6 +64,10 @@ gatesyn ref --top "$EQ_TOP" --threads "$THREADS" "${libs[@]}" "${boxes[@]}" "${r
   echo "clock: [$(printf "'%s', " $EQ_CLOCKS | sed 's/, $//')]"
   echo "constants: {$(printf '%s, ' $EQ_CONSTANTS | sed 's/=/: /g; s/, $//')}"
   echo "hints: ['in/stages', 'in/ref.v.boxes']"
+  # With several clocks the control rule stops the proof; crossings are then left to sign-off
+  if [[ -n ${EQ_CONTROL_RULE:-} ]]; then
+    echo "control_rule: $EQ_CONTROL_RULE"
+  fi
   echo "threads: $THREADS"
   echo "budget_wall_s: ${EQ_WALL:-1800}"
   echo "report_json: 'report.json'"
