@@ -4,14 +4,14 @@ TOP_PNR := $(PNR_DIR)/$(TOP)
 TOP_FINAL_DEF := $(TOP_PNR)/final.def
 TOP_GDS := $(TOP_PNR)/final.gds
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
-TOP_ROUTE_SCRIPTS := flow/settings.tcl $(addprefix flow/$(TOP)/,run_route.tcl cts.tcl route.tcl finish.tcl) \
+TOP_ROUTE_SCRIPTS := flow/settings.tcl flow/scan_enable.tcl $(addprefix flow/$(TOP)/,run_route.tcl cts.tcl route.tcl finish.tcl) \
   $(addprefix constraints/$(TOP)/,func.sdc flow.sdc apb_crossing.sdc)
 TOP_PICTURE := doc/images/$(TOP)_routed.png
 PART_FINAL_DIR := $(PNR_DIR)/$(PART)
 PART_FINAL_GDS := $(PART_FINAL_DIR)/final.gds
 PYTHON_EXE ?= python3
 
-.PHONY: route-top gds-top signoff-top signoff-top-quick picture-top
+.PHONY: route-top gds-top signoff-top signoff-top-quick picture-top report-scan-enable
 
 # Clock trees, routing and finish, on six threads
 $(TOP_PNR)/route_inputs.sha256: FORCE
@@ -57,3 +57,14 @@ $(TOP_PICTURE): $(TOP_FINAL_DEF) flow/picture.tcl
 	  || { tail -n 20 $(TOP_PNR)/picture.log; exit 1; }
 
 picture-top: $(TOP_PICTURE)
+
+# Scan enable tree of both levels, with its latency and slack in shift mode at each corner
+report-scan-enable: $(PART_FINAL_DEF) $(TOP_FINAL_DEF)
+	@for level in $(PART) $(TOP); do \
+	  for corner in slow fast; do \
+	    LEVEL=$$level LAYOUT=$(PNR_DIR)/$$level PART_DIR=$(PART_FINAL_DIR) CORNER=$$corner \
+	      $(PNR_RUN) -log $(PNR_DIR)/$$level/scan_enable_$$corner.log flow/report_scan_enable.tcl >/dev/null \
+	      || { tail -n 20 $(PNR_DIR)/$$level/scan_enable_$$corner.log; exit 1; }; \
+	    echo "$$level:"; grep -E "^scan" $(PNR_DIR)/$$level/scan_enable_$$corner.log; \
+	  done; \
+	done

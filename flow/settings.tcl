@@ -124,3 +124,24 @@ set rcx_rules $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell sg13g2_antennanp
 set antenna_ratio_margin 30
+
+# Keep the buffers that buffer_ports put on the ports through later repair
+# Setup repair takes out buffers and rebuilds cones of logic, and once left an input port
+# driving logic with no buffer between.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+      }
+    }
+  }
+  puts "ports: $kept port buffers kept from repair"
+}

@@ -13,11 +13,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Hold the chains in shift
-# test_mode opens the clock gates and bypasses the reset synchronizer, and
-# scan_en selects the scan path of every flop.
+# Hold test mode
+# test_mode opens the clock gates and bypasses the reset synchronizer. scan_en
+# stays free and is timed as an input, so that the shift paths, the capture
+# paths and the enable's own tree are all timed at the tester's clock.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -9,6 +9,7 @@ drt::check_drc -output_file $out/final_drc.rpt
 # Save the final layout and netlist ahead of extraction, which drops the router's patches
 save_stage final
 write_verilog $out/final.v
+report_scan_enable_tree scan_en
 
 # Time the extracted layout, corner by corner
 extract_parasitics -ext_model_file $extraction_rules

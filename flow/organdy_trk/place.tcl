@@ -103,9 +103,12 @@ global_placement -timing_driven -routability_driven -density $top_place_density
 # Stitch the scan chains by location
 stitch_scan_chains $out/scan_chains.txt
 
-# Buffer the ports, then repair slew, capacitance and fanout
+# Buffer the ports and build the scan enable's tree, then repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
+build_scan_enable_tree scan_en
+keep_port_buffers
+estimate_parasitics -placement
 repair_design
 
 # Legalize

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir .. settings.tcl]
+source [file join $flow_dir .. scan_enable.tcl]
 set out $::env(OUT)
 set sdc $::env(SDC)
 set flow_sdc [file join [file dirname $sdc] flow.sdc]

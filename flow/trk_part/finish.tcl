@@ -11,7 +11,7 @@ check_antennas
 save_stage final
 write_verilog $out/final.v
 write_scan_chains $out/scan_chains.txt
-report_scan_enable_tree
+report_scan_enable_tree scan_en
 
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $rcx_rules

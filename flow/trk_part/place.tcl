@@ -18,9 +18,12 @@ source [file join $flow_dir pins.tcl]
 # Place by timing
 global_placement -timing_driven -routability_driven -density $part_place_density
 
-# Buffer the ports, then repair slew, capacitance and fanout
+# Buffer the ports and build the scan enable's tree, then repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
+build_scan_enable_tree scan_en
+keep_port_buffers
+estimate_parasitics -placement
 repair_design
 
 # Legalize

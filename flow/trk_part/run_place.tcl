@@ -32,6 +32,7 @@ set_dont_use $dont_use_cells
 
 source [file join $flow_dir floorplan.tcl]
 source [file join $flow_dir scan.tcl]
+source [file join $flow_dir .. scan_enable.tcl]
 swap_scan_flops
 save_stage 1_floorplan
 

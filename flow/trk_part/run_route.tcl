@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir .. settings.tcl]
 source [file join $flow_dir scan.tcl]
+source [file join $flow_dir .. scan_enable.tcl]
 set out $::env(OUT)
 set sdc $::env(SDC)
 

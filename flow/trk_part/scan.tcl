@@ -302,39 +302,3 @@ proc write_scan_chains {path} {
   close $handle
   puts "scan: $traced flops traced on $::scan_chain_count chains into $path"
 }
-
-# Report the scan enable's buffer tree
-proc report_scan_enable_tree {} {
-  set block [ord::get_db_block]
-  set pending [list [list [[$block findBTerm $::scan_enable_port] getNet] 0]]
-  set buffers 0
-  set enables 0
-  set widest 0
-  set deepest 0
-  while {[llength $pending]} {
-    set pending [lassign $pending item]
-    lassign $item net depth
-    set fanout 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      incr fanout
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCE"} {
-        incr enables
-      } elseif {[scan_repeater $inst] ne ""} {
-        incr buffers
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend pending [list [$output getNet] [expr {$depth + 1}]]
-          }
-        }
-      }
-    }
-    set widest [expr {max($widest, $fanout)}]
-    set deepest [expr {max($deepest, $depth)}]
-  }
-  puts "scan: $::scan_enable_port reaches $enables scan enables through $buffers buffers, fanout at most\
-    $widest, $deepest levels"
-}
