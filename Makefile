@@ -45,7 +45,7 @@ TOP_PLACED := $(PNR_DIR)/$(TOP)/5_place.def
 PART_VIEWS := $(PNR_DIR)/$(PART)/$(PART).lef $(PNR_DIR)/$(PART)/$(PART)_slow.lib
 
 .PHONY: all synth-part synth-top cells taps lint bench place-part place-top check-placed check-floorplan \
-  check-taps equiv-part equiv-placed early early-part early-top ci signoff clean FORCE
+  check-taps equiv-part equiv-placed equiv-top early early-part early-top ci signoff clean FORCE
 
 all: synth-part synth-top cells
 
@@ -122,7 +122,7 @@ bench:
 
 # Placement of one level: name, netlist, views of the level below
 define place_level
-$(PNR_DIR)/$(1)/inputs.sha256: FORCE
+$(PNR_DIR)/$(1)/inputs.sha256: FORCE $(3)
 	@scripts/stamp $$@ --text "$$(TOOL_VERSIONS) $(LIBERTY) $(LEF)" $(2) $$(wildcard constraints/$(1)/*.sdc) \
 	  $$(wildcard flow/*.tcl flow/$(1)/*.tcl) $(3)
 
@@ -185,6 +185,22 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256 $(PART_EQUIV_NETLIST)
 	@date -u >$@
 
 equiv-part: $(EQUIV_DIR)/equivalent
+
+# Equivalence of the top's netlist with its RTL, the partitions as boxes
+TOP_EQUIV_DIR := $(BUILD)/equiv/$(TOP)
+
+$(TOP_EQUIV_DIR)/inputs.sha256: FORCE
+	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(LIBERTY)" $(TOP_NETLIST) $(SYNTH_DIR)/$(TOP)/stages \
+	  $(TOP_FILES) $(EQUIV_SCRIPT)
+
+$(TOP_EQUIV_DIR)/equivalent: $(TOP_EQUIV_DIR)/inputs.sha256 $(TOP_NETLIST)
+	@rm -f $@
+	@EQ_TOP=$(TOP) EQ_FILES="$(TOP_FILES)" EQ_BOXES="$(PART)" EQ_NETLIST=$(TOP_NETLIST) \
+	  EQ_STAGES=$(SYNTH_DIR)/$(TOP)/stages EQ_WORK=$(TOP_EQUIV_DIR)/run EQ_LIBERTY="$(LIBERTY)" EQ_CLOCKS="clk pclk" \
+	  EQ_CONTROL_RULE=off EQ_CONSTANTS="scan_en=0 test_mode=0" $(EQUIV_RUN)
+	@date -u >$@
+
+equiv-top: $(TOP_EQUIV_DIR)/equivalent
 
 equiv-placed: $(PART_PLACED_NETLIST)
 	@$(MAKE) --no-print-directory equiv-part PART_EQUIV_NETLIST=$(PART_PLACED_NETLIST) \

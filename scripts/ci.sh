@@ -3,58 +3,80 @@
 
 set -uo pipefail
 
-passed=0
-failed=0
-failures=()
+log_dir=build/ci/lanes
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
 
-# Run one step and count it
+# Run one step of a lane, and write its result to the lane's tally
 step() {
-  local name=$1
-  shift
+  local lane=$1 name=$2
+  shift 2
   local start=$SECONDS
   echo "=== $name"
   if "$@"; then
-    passed=$((passed + 1))
     echo "--- $name: passed in $((SECONDS - start)) s"
+    echo "passed $name" >>"$log_dir/$lane.tally"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     echo "--- $name: FAILED in $((SECONDS - start)) s"
+    echo "failed $name" >>"$log_dir/$lane.tally"
+    return 1
   fi
 }
 
-# Judge lock, design, bench and coverage at both levels
-for level in trk_part organdy_trk; do
-  step "function $level" signoff run "signoff/$level.toml" -j "${THREADS:-4}" --only lock,design,bench,coverage --out "build/ci/$level.function"
-done
-
-# Draw mutants at each level once its bench passes
-for level in trk_part organdy_trk; do
-  if [[ ! " ${failures[*]} " =~ " function $level " ]]; then
-    step "mutants $level" signoff run "signoff/$level.toml" --only mutants -j "${THREADS:-4}" \
+# Judge lock, design, bench and coverage of one level, then draw its mutants
+# Mutants need a passing bench, so they count as failed when it fails.
+function_lane() {
+  local level=$1
+  if step "$level" "function $level" signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,coverage \
+    --out "build/ci/$level.function"; then
+    step "$level" "mutants $level" signoff run "signoff/$level.toml" -j 4 --only mutants \
       --out "build/ci/$level.mutants"
+  else
+    echo "failed mutants $level (not run, the bench failed)" >>"$log_dir/$level.tally"
   fi
+}
+
+# Lint, lay out the partition through placement and prove it, prove the top's netlist, and hold
+# both levels' constraints to their limits
+# Each step runs even after a failure, and make stops those whose inputs are missing.
+layout_lane() {
+  local target
+  for target in "lint:lint" "synthesis trk_part:synth-part" "placement trk_part:place-part" \
+    "placed check trk_part:check-placed" "equivalence trk_part:equiv-placed" \
+    "floorplan check trk_part:check-floorplan" "synthesis organdy_trk:synth-top" \
+    "equivalence organdy_trk:equiv-top" "early trk_part:early-part" "early organdy_trk:early-top"; do
+    step layout "${target%%:*}" make --no-print-directory "${target#*:}" THREADS=4
+  done
+}
+
+# Run the three lanes side by side, four threads each
+lanes=(trk_part organdy_trk layout)
+function_lane trk_part >"$log_dir/trk_part.log" 2>&1 &
+function_lane organdy_trk >"$log_dir/organdy_trk.log" 2>&1 &
+layout_lane >"$log_dir/layout.log" 2>&1 &
+wait
+
+# Print each lane's log, and count its steps
+passed=0
+failed=0
+for lane in "${lanes[@]}"; do
+  echo "##### lane $lane"
+  cat "$log_dir/$lane.log"
+  if [[ ! -s "$log_dir/$lane.tally" ]]; then
+    echo "failed: lane $lane ran no step"
+    failed=$((failed + 1))
+    continue
+  fi
+  while read -r result name; do
+    if [[ $result == passed ]]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      echo "failed: $name"
+    fi
+  done <"$log_dir/$lane.tally"
 done
-
-# Lint the RTL
-step "lint" make --no-print-directory lint
-
-# Lay out the partition through global placement and prove its netlist
-step "synthesis trk_part" make --no-print-directory synth-part
-step "placement trk_part" make --no-print-directory place-part
-step "placed check trk_part" make --no-print-directory check-placed
-step "equivalence trk_part" make --no-print-directory equiv-placed
-step "floorplan check trk_part" make --no-print-directory check-floorplan
-
-# Hold every level's constraints to its limits
-step "synthesis organdy_trk" make --no-print-directory synth-top
-step "early trk_part" make --no-print-directory early-part
-step "early organdy_trk" make --no-print-directory early-top
 
 # Sum up, and keep the count for the caller's last line
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-mkdir -p build/ci
 echo "$passed passed, $failed failed" | tee build/ci/summary.txt
 [[ $failed -eq 0 ]]
