@@ -231,11 +231,12 @@ clean:
 FORCE:
 
 # Every level from its sources to GDS and a whole sign-off run, one level at
-# a time, then the project's own checks on the final netlists
+# a time, then the project's own checks on the final netlists and the views
 signoff:
 	@$(MAKE) --no-print-directory signoff-part
 	@$(MAKE) --no-print-directory signoff-top
 	@$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory views
 
-# Layout after placement, and the project's own checks
-include flow/trk_part.mk flow/organdy_trk.mk tests/checks.mk
+# Layout after placement, views for integration, and the project's own checks
+include flow/trk_part.mk flow/organdy_trk.mk flow/views.mk tests/checks.mk

@@ -218,10 +218,19 @@ $(BAD_DIR)/clock_loaded.spef: FORCE
 	@mkdir -p $(@D)
 	@test -s $(CHECK_PART_SPEF) || { echo "no parasitics $(CHECK_PART_SPEF)"; exit 1; }
 	@python3 tests/bad_netlist.py load-clock $(CHECK_PART_SPEF) $@ --cap 2.0
+
+# Views linked to the built ones, the top's abstract without its VDD pin
+$(BAD_DIR)/views/$(TOP)/$(TOP).lef: FORCE
+	@test -s $(VIEWS_DIR)/$(TOP)/$(TOP).lef || { echo "no views in $(VIEWS_DIR)"; exit 1; }
+	@rm -rf $(BAD_DIR)/views && mkdir -p $(BAD_DIR)/views
+	@cp -rs $(abspath $(VIEWS_DIR))/. $(BAD_DIR)/views/
+	@rm $@
+	@awk '/^  PIN VDD$$/ { skip = 1 } !skip { print } /^  END VDD$$/ { skip = 0 }' $(VIEWS_DIR)/$(TOP)/$(TOP).lef >$@
 endif
 
 own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR)/chain_broken.v \
-  $(BAD_DIR)/half_period/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef
+  $(BAD_DIR)/half_period/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef \
+  $(BAD_DIR)/views/$(TOP)/$(TOP).lef
 	@status=0; \
 	expect_failure() { \
 	  name=$$1; shift; \
@@ -242,6 +251,7 @@ own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR
 	  OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "clock skew, one leaf clock net loaded" check-skew CHECK_PART_SPEF=$(BAD_DIR)/clock_loaded.spef \
 	  OWN_DIR=$(BAD_DIR)/run; \
+	expect_failure "views check, top abstract without its VDD pin" check-views VIEWS_DIR=$(BAD_DIR)/views; \
 	if [ $$status = 0 ]; then echo "own bad inputs PASS: every check failed on its bad input"; \
 	else echo "own bad inputs FAIL"; fi; \
 	exit $$status

@@ -3,9 +3,9 @@ upf_version 2.1
 set_design_top organdy_trk
 
 # Supply ports and nets
-create_supply_port VDD
-create_supply_port VDD_TRK
-create_supply_port VSS
+create_supply_port VDD -direction in
+create_supply_port VDD_TRK -direction in
+create_supply_port VSS -direction in
 create_supply_net VDD
 create_supply_net VDD_TRK
 create_supply_net VSS
@@ -14,34 +14,39 @@ connect_supply_net VDD_TRK -ports VDD_TRK
 connect_supply_net VSS -ports VSS
 
 # Supply sets
-create_supply_set SS_AON -function {power VDD} -function {ground VSS}
-create_supply_set SS_TRK -function {power VDD_TRK} -function {ground VSS}
+create_supply_set ss_aon -function {power VDD} -function {ground VSS}
+create_supply_set ss_trk -function {power VDD_TRK} -function {ground VSS}
 
 # Always-on top and switched partitions
-create_power_domain PD_TOP -include_scope -supply {primary SS_AON}
-create_power_domain PD_TRK -elements {u_part0 u_part1 u_part2 u_part3} -supply {primary SS_TRK}
+create_power_domain PD_TOP -include_scope -supply {primary ss_aon}
+create_power_domain PD_TRK -elements {u_part0 u_part1 u_part2 u_part3} -supply {primary ss_trk}
 
-# Power states
-add_power_state SS_AON -state ON {-supply_expr {power == FULL_ON && ground == FULL_ON}}
-add_power_state SS_TRK -state ON {-supply_expr {power == FULL_ON && ground == FULL_ON}}
-add_power_state SS_TRK -state OFF {-supply_expr {power == OFF && ground == FULL_ON}}
+# Load switch of VDD_TRK
+# The switch is off-chip, between the board's VDD and the VDD_TRK pins, so the design holds no
+# power switch. The sequencer asks for the rail with trk_pwr_req, and the switch reports it
+# settled on trk_pwr_good.
 
-# VDD_TRK is switched by an off-chip load switch, so the design holds no
-# power switch. trk_pwr_req asks for the rail and trk_pwr_good reports it.
+# Supply states
+add_port_state VDD -state {on 1.2}
+add_port_state VDD_TRK -state {on 1.2} -state {off off}
+add_port_state VSS -state {on 0.0}
+add_power_state ss_aon -state ON {-supply_expr {power == FULL_ON && ground == FULL_ON}}
+add_power_state ss_trk -state ON {-supply_expr {power == FULL_ON && ground == FULL_ON}}
+add_power_state ss_trk -state OFF {-supply_expr {power == OFF && ground == FULL_ON}}
 
-# Describe the clamps already in the RTL
-# Every partition output passes a trk_clamp (sg13g2_and2_1) in the top,
-# which holds it at 0 while u_pwrseq drives clamp_open low.
-set_isolation iso_trk_outputs \
-  -domain PD_TRK \
+# Clamps on the partition outputs
+# The clamps are already in the RTL: one trk_clamp (sg13g2_and2_1) in the top on every partition
+# output, scan outputs included, closed while the sequencer holds clamp_open low. Partition inputs
+# come from always-on logic and need none.
+set_isolation iso_trk -domain PD_TRK \
   -applies_to outputs \
   -clamp_value 0 \
-  -isolation_supply_set SS_AON \
+  -isolation_supply_set ss_aon \
   -isolation_signal u_pwrseq/clamp_open \
   -isolation_sense low \
   -location parent
+use_interface_cell clamp -domain PD_TRK -strategy iso_trk -lib_cells sg13g2_and2_1
 
-# Keep the inputs of the partitions on the always-on side
-# Partition inputs are driven from always-on registers in the top, and a
-# switched-off partition draws no current through them, so no input clamp
-# is needed.
+# No retention
+# The sequencer resets the partitions after every power-up.
+set_retention ret_trk -domain PD_TRK -no_retention
