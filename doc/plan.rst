@@ -74,50 +74,71 @@ Units and size
 Cells are counted at the first synthesis, by unit, in the runs table. The
 interpolator's tap count (``TAPS`` in ``rtl/trk_pkg.sv``) is then chosen
 within 2 to 6 to come nearest 16,000 cells a partition. It does not change
-the throughput.
+the throughput. Three taps came nearest, and the table gives the measured
+logic cells at that count (``make cells``, buffers and tie cells left out)
+beside the first estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Level
-     - Planned cells
-   * - Farrow interpolator (4 taps planned, 3 built)
+     - Estimated cells
+     - Cells at ``TAPS`` = 3
+   * - Farrow interpolator (4 taps estimated, 3 built)
      - partition
      - 6,500
+     - 8,636
    * - correlator, block accumulators, energy
      - partition
      - 4,000
+     - 5,046
    * - smoother and history SRAM
      - partition
      - 1,500
+     - 1,642
    * - sample packer, buffer, read path
      - partition
      - 1,500
+     - 273
    * - port registers, clock gates, control
      - partition
      - 2,500
-   * - reference generator
+     - 2,258
+   * - reference generator and code loader
      - top
      - 3,000
+     - 1,039
    * - window scheduler, estimate input, slip check
      - top
      - 1,300
+     - 1,328
    * - normalizer
      - top
      - 3,700
-   * - weight registers, transmit pass-through
+     - 7,733
+   * - weight and control registers, transmit pass-through
      - top
      - 1,500
-   * - APB slave, clock crossing, registers, sequencer
+     - 1,961
+   * - APB slave, clock crossing, sequencer
      - top
      - 1,500
-   * - clamps and sample distribution
+     - 1,025
+   * - clamps, sample distribution, result gather
      - top
      - 1,000
+     - 2,682
 
-That is 16,000 cells a partition and 12,000 in the top, 76,000 as placed and
-28,000 unique. The locked limits allow twice the planned count at each level.
+The partition has 17,855 logic cells and the top 15,768, so the block places
+87,188 (33,623 unique) against the estimate of 76,000. The interpolator's
+lanes are a third over the estimate even at three taps. The normalizer is
+twice its estimate because its two 22 x 17-bit multiply-add lanes also carry
+the Newton steps of the reciprocal square root, with three wide addends
+each. The reference generator is smaller than estimated because its sine
+table is a ROM. These measured counts are the plan from the RTL freeze on.
+The locked limits allow twice the estimated count at each level (32,000 logic
+cells a partition and 24,000 in the top), which the measured counts keep.
 
 Clocks and modes
 ----------------
@@ -305,6 +326,13 @@ utilization, macros included, the core is 999,000 um^2, which at 1.2:1 is
 about 1,100 by 915 um. The final outline is derived from the placed area so
 that the finished partition stands at 52%.
 
+At the RTL freeze the routed partition's cells take 290,605 um^2 and its
+SRAMs 199,590 um^2, 490,195 um^2 in all. At 52% that needs a core of
+943,000 um^2. The core margins (6.72 um at the sides, 7.56 um at top and
+bottom) and about 3% for late repair bring the die to at most 1,000,000 um^2,
+which is the partition's outline goal in its limits. The built die is
+1,065.12 x 892.08 um (950,172 um^2, 1.19:1), with the core at 53.2%.
+
 The two SRAMs do not fit along one edge (784 + 417 um against 1,100 um less
 the halos). In the master, ``u_part0``, the 512x64 lies along the outer north
 edge in R0 with its pins facing south into the logic, and the 256x32 lies
@@ -322,7 +350,9 @@ Block outline
 
 Two partitions and the channel between them set the height: 2 x 915 um plus
 a 270 um channel is 2,100 um. At 2:1 the block is 4,200 um wide, which leaves
-a 2,000 um spine between the partition columns. The spine holds all top
+a 2,000 um spine between the partition columns. The die is then
+8,820,000 um^2, within the block's outline goal of at most 8,900,000 um^2 in
+its limits. The spine holds all top
 logic near its centre, so that the broadcast and gather paths to the four
 partitions are of equal length. No top signal crosses a partition: the
 transmit bus runs in the channel, the weights leave from the spine's north
