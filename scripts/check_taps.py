@@ -23,6 +23,11 @@ def read_taps(path):
             continue
         layers = PORT_LAYER.findall(block)
         places = PLACED.findall(block)
+        # One placement may carry every shape of a port
+        if len(places) == 1:
+            places = places * len(layers)
+        if len(places) != len(layers):
+            raise ValueError(f"{pin.group(1)}: {len(layers)} shapes against {len(places)} placements")
         for (layer, x1, y1, x2, y2), (x, y, orient) in zip(layers, places):
             if orient not in ("N", "FN", "S", "FS"):
                 print(f"{pin.group(1)}: orientation {orient} is not read", file=sys.stderr)
@@ -58,11 +63,14 @@ def main():
             else:
                 faults += 1
                 print(f"FAULT: {net} at ({x}, {y}) on {layer} lies on no tap of the net")
-    for net in sorted({tap[0] for tap in taps if tap[0] in sources}):
-        count = len([tap for tap in taps if tap[0] == net])
-        if count != len(sources[net]):
+    # Feed every tap of a net with sources
+    for net, layer, x1, y1, x2, y2 in taps:
+        if net not in sources:
+            continue
+        if not any(point[0] == layer and x1 <= point[1] <= x2 and y1 <= point[2] <= y2
+                   for point in sources[net]):
             faults += 1
-            print(f"FAULT: {net} has {count} taps and {len(sources[net])} sources")
+            print(f"FAULT: the {net} tap ({x1}, {y1}) to ({x2}, {y2}) on {layer} has no source")
     print(f"taps: {faults} faults")
     sys.exit(1 if faults else 0)
 
