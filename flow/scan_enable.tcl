@@ -149,6 +149,7 @@ proc build_scan_enable_tree {port} {
     }
   }
   [lindex $items 0 0] connect $root
+  global_connect
   set_dont_touch [get_cells $::scan_enable_cells]
   set_dont_touch [get_nets $::scan_enable_nets]
   puts "scan: $port rebuilt over [llength $sinks] pins with $created buffers in $level levels,\
