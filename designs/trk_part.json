@@ -77,7 +77,8 @@
       "+test=wload,strong +verilator+error+limit+100",
       "+test=plcode,history +verilator+error+limit+100",
       "+test=apb +verilator+error+limit+100",
-      "+test=resets +verilator+error+limit+100"
+      "+test=resets +verilator+error+limit+100",
+      "+test=capture_loss,test_mode_reset +verilator+error+limit+100"
     ]
   },
   "spec": "doc/interface.rst",

@@ -165,12 +165,16 @@ Second review
        corrupt result becomes the held weights for the whole outage.
      - high
      - A result is discarded when the four ``acc_valid`` differ, or when a
-       loss or a closed clamp is seen between its capture and its commit,
-       which is at least three cycles later.
-     - ``test=power`` and ``make sim-power-cycle`` check that no corrupt
-       weight is committed around a loss. Neither times a loss to the
-       capture edge of a result, so no test reaches the cancel path yet (a
-       miss listed in ``signoff/pending``)
+       loss or a closed clamp is seen between its capture and its commit.
+       A loss up to the normalizer's last read of the held sums, 18 cycles
+       after the capture, is seen in time, and a later one cannot corrupt
+       the result.
+     - ``test=capture_loss`` drops power-good one cycle before, at and one
+       cycle after the capture edge, and 18, 19 and 20 cycles after it, and
+       checks the discard or the commit, ``RESULT_CANCEL``, the held weights
+       and the whole power-up. ``make sim-power-cycle`` repeats the first
+       three on the final netlist with the sequencer's states cycle by
+       cycle
    * - R2-4
      - The DDC bank restarts its stream without a tracker reset. The frame's
        later pilot windows are then read at positions of the old count, and

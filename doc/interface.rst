@@ -518,12 +518,16 @@ A result is captured in the cycle in which all four ``acc_valid`` are high.
 Its weights are committed 20 cycles later, and ``wgt_update`` is high 21
 cycles after the capture. A result is discarded, and counted in
 ``RESULT_CANCEL``, when the four ``acc_valid`` differ (once for each such
-cycle), when a loss of power-good or a closed clamp is seen in any cycle from
-the result's capture to its commit, both included, or when another
-``acc_valid`` arrives while it is in flight. The normalizer reads the
+cycle), when the normalizer sees a loss of power-good or a closed clamp in
+any cycle from the result's capture to its commit, both included, or when
+another ``acc_valid`` arrives while it is in flight. The normalizer reads the
 running sums from the partitions' held outputs while a result is in flight,
 which the partitions hold until their next ``acc_valid``, at least 70
-cycles later. An APB weight load
+cycles later. Its last read of them is registered two edges before the
+commit. It sees a loss of power-good through a two-flop synchronizer, so a
+loss up to that edge, 18 cycles after the capture, discards the result. A
+later loss reaches the normalizer after the commit, and the result, read
+wholly while the clamps were open, is committed. An APB weight load
 (``WLOAD``) that is due in the same cycle as a normalizer commit wins, and the
 normalizer's result is discarded and counted likewise.
 

@@ -19,6 +19,12 @@ module power_cycle_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
+
+  // Fall into reset at time 0, ahead of the first clock edge and the partitions' assertions
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
   logic [63:0] smp_data = '0;
   logic smp_valid = 1'b0;
   logic [78:0] est_data = '0;
@@ -598,6 +604,327 @@ module power_cycle_tb;
     end
   endtask
 
+  // Power-good losses at the capture of a result, after the case
+  localparam int LOSS_CYCLES = 120;
+  localparam real LOSS_DELAY_NS = 0.5;
+  localparam int CAPTURE_TAIL_SAMPLES = 300;
+  localparam int UP_RESET_CYCLES = 16;
+  localparam int UP_OPEN_CYCLES = 4;
+  localparam int SETTLED_UP_EDGES = 8;
+  localparam int RECOVERY_LIMIT = 4000;
+  localparam logic [2:0] STATE_UP = 3'd0;
+  localparam logic [2:0] STATE_UP_WAIT = 3'd3;
+  localparam logic [2:0] STATE_UP_RESET = 3'd4;
+  localparam logic [2:0] STATE_UP_OPEN = 3'd5;
+
+  int state_bit [3];
+  int capture_bit [4];
+  logic [2:0] state_flip = '0;
+  logic [3:0] capture_flip = '0;
+
+  // Substring search
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Registers of the sequencer's state and of the result capture, found by name
+  function automatic bit find_probes();
+    for (int bit_index = 0; bit_index < 3; bit_index++) state_bit[bit_index] = -1;
+    for (int part = 0; part < 4; part++) capture_bit[part] = -1;
+    for (int index = 0; index < probe.COUNT; index++) begin
+      string name = probe.name_of(index);
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        if (contains(name, $sformatf("u_pwrseq.state_q[%0d]", bit_index))) state_bit[bit_index] = index;
+      end
+      for (int part = 0; part < 4; part++) begin
+        if (contains(name, $sformatf("u_core.u_gather.valid_q[%0d]", part))) capture_bit[part] = index;
+      end
+    end
+    foreach (state_bit[i]) if (state_bit[i] < 0) return 1'b0;
+    foreach (capture_bit[i]) if (capture_bit[i] < 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Sequencer state and capture register through the probe
+  function automatic logic [2:0] power_state();
+    return state_flip ^ {probe.state[state_bit[2]], probe.state[state_bit[1]], probe.state[state_bit[0]]};
+  endfunction
+
+  function automatic logic [3:0] captured();
+    return capture_flip ^ {probe.state[capture_bit[3]], probe.state[capture_bit[2]], probe.state[capture_bit[1]],
+                           probe.state[capture_bit[0]]};
+  endfunction
+
+  // Partition ports ahead of the clamps
+  function automatic logic [3:0] partition_valid();
+    return {dut.u_part3.acc_valid, dut.u_part2.acc_valid, dut.u_part1.acc_valid, dut.u_part0.acc_valid};
+  endfunction
+
+  function automatic logic [3:0] partition_reset_n();
+    return {dut.u_part3.rst_n, dut.u_part2.rst_n, dut.u_part1.rst_n, dut.u_part0.rst_n};
+  endfunction
+
+  // Reset both domains and arm the checks again
+  task automatic reset_block();
+    @(negedge clk);
+    armed = 1'b0;
+    apb_armed = 1'b0;
+    stream_on = 1'b0;
+    est_pending.delete();
+    est_valid = 1'b0;
+    est_taken = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+
+    // Synthesis may keep a register's complement, so take each probed bit's polarity from its reset value
+    state_flip = '0;
+    capture_flip = '0;
+    state_flip = power_state() ^ STATE_UP_WAIT;
+    capture_flip = captured();
+    if ($isunknown({state_flip, capture_flip})) fail("unknown sequencer state or capture register in reset");
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    rst_rise_edge = edge_index;
+    apb_armed = 1'b1;
+    repeat (4) @(posedge clk);
+    last_weights = wgt_data;
+    held_weights = wgt_data;
+    armed = 1'b1;
+    repeat (START_CYCLES - 4) @(negedge clk);
+  endtask
+
+  // Read a register and report it against its expected value
+  task automatic read_check(logic [11:0] address, logic [31:0] expected, string label);
+    logic [31:0] data;
+    bit error;
+    apb_access(1'b0, address, '0, data, error);
+    if (error || data !== expected) begin
+      fail($sformatf("%s reads %h (pslverr %b), expected %h", label, data, error, expected));
+    end else begin
+      $display("[edge %0d] %s = %0h, as expected", edge_index, label, data);
+    end
+  endtask
+
+  // One loss of power-good at offset cycles from the capture edge of the second result
+  task automatic capture_loss_case(int offset, string label, logic [319:0] held, int target);
+    longint first_row;
+    longint first_rise;
+    longint second_row;
+    longint rise_edge;
+    longint capture_edge;
+    longint loss_edge;
+    longint dropped_after;
+    int rows;
+    logic previous;
+    logic [3:0] valid_seen;
+    logic [3:0] capture_seen;
+    logic [2:0] states [$];
+    int lengths [$];
+    int updates;
+    int faults_before;
+    int settled;
+    string text;
+
+    faults_before = errors;
+    reset_block();
+    expected_weights.delete();
+    expected_origin.delete();
+    expected_weights.push_back(held);
+    expected_origin.push_back($sformatf("the first result of %s", label));
+    next_event = 0;
+    stream_sample = 0;
+    stream_beat = 0;
+    last_sample = target + CAPTURE_TAIL_SAMPLES;
+    stream_on = 1'b1;
+    read_check(12'h220, 32'h0, {label, ": RESULT_CANCEL after the reset"});
+
+    // Time the second result from the first: the last row read, then acc_valid
+    first_row = -1;
+    first_rise = -1;
+    second_row = -1;
+    rows = 0;
+    previous = 1'b0;
+    while (second_row < 0 && stream_on) begin
+      @(negedge clk);
+      #(CLK_PERIOD_NS / 4.0);
+      if (dut.u_part0.rd_en === 1'b1 && dut.u_part0.rd_last === 1'b1) begin
+        rows++;
+        if (rows == 1) first_row = edge_index + 1;
+        if (rows == 2) second_row = edge_index + 1;
+      end
+      if (dut.u_part0.acc_valid === 1'b1 && previous !== 1'b1 && first_rise < 0) first_rise = edge_index;
+      previous = dut.u_part0.acc_valid;
+    end
+    if (first_row < 0 || first_rise < 0 || second_row < 0 || first_rise > second_row) begin
+      fail($sformatf("%s: no two windows with a result between them (rows at %0d and %0d, acc_valid at %0d)", label,
+                     first_row, second_row, first_rise));
+      return;
+    end
+    rise_edge = second_row + (first_rise - first_row);
+    capture_edge = rise_edge + 1;
+    loss_edge = capture_edge + offset;
+    $display("[edge %0d] %s: last rows at edges %0d and %0d, first acc_valid at edge %0d, so the second rises at edge %0d and is captured at edge %0d; power-good falls %0.1f ns after edge %0d",
+             edge_index, label, first_row, second_row, first_rise, rise_edge, capture_edge, LOSS_DELAY_NS, loss_edge);
+
+    // Check the partitions' acc_valid and the capture register just after their edges, dropping power-good on the way
+    while (edge_index < rise_edge - 1) @(negedge clk);
+    @(posedge clk);
+    #(LOSS_DELAY_NS / 2.0);
+    valid_seen = partition_valid();
+    if (offset < 0) begin
+      #(LOSS_DELAY_NS / 2.0);
+      trk_pwr_good = 1'b0;
+      loss_left = LOSS_CYCLES + 1;
+      dropped_after = edge_index;
+    end
+    @(posedge clk);
+    #(LOSS_DELAY_NS / 2.0);
+    capture_seen = captured();
+    if (offset == 0) begin
+      #(LOSS_DELAY_NS / 2.0);
+    end else if (offset > 0) begin
+      while (edge_index < loss_edge - 1) @(negedge clk);
+      @(posedge clk);
+      #(LOSS_DELAY_NS);
+    end
+    if (offset >= 0) begin
+      trk_pwr_good = 1'b0;
+      loss_left = LOSS_CYCLES + 1;
+      dropped_after = edge_index;
+    end
+    if (dropped_after != loss_edge) begin
+      fail($sformatf("%s: power-good dropped after edge %0d instead of %0d", label, dropped_after, loss_edge));
+    end
+    if (valid_seen !== 4'b1111) begin
+      fail($sformatf("%s: partition acc_valid %b after edge %0d, expected all four high", label, valid_seen, rise_edge));
+    end
+    if (capture_seen !== ((offset < 0) ? 4'b0000 : 4'b1111)) begin
+      fail($sformatf("%s: capture register %b after edge %0d", label, capture_seen, capture_edge));
+    end else begin
+      $display("[edge %0d] %s: acc_valid %b at the partitions after edge %0d, capture register %b after edge %0d",
+               edge_index, label, valid_seen, rise_edge, capture_seen, capture_edge);
+    end
+
+    // Follow the sequencer, the clamps and the partition reset each cycle until UP has settled
+    updates = 0;
+    settled = 0;
+    for (int waited = 0; waited < RECOVERY_LIMIT && settled < SETTLED_UP_EDGES; waited++) begin
+      logic [2:0] state;
+      logic open;
+      logic [3:0] partition_reset;
+      @(negedge clk);
+      #(CLK_PERIOD_NS / 4.0);
+      state = power_state();
+      open = dut.\u_pwrseq.u_open_test_gate .X;
+      partition_reset = partition_reset_n();
+      if (wgt_update !== 1'b0) updates++;
+      if (trk_pwr_req !== 1'b1) fail($sformatf("%s: trk_pwr_req %b in the recovery", label, trk_pwr_req));
+      if (states.size() == 0 || states[$] !== state) begin
+        states.push_back(state);
+        lengths.push_back(1);
+      end else begin
+        lengths[$]++;
+      end
+      if (states.size() > 1 && state === STATE_UP) begin
+        settled++;
+        if (open !== 1'b1) fail($sformatf("%s: clamps closed in UP after the recovery", label));
+      end else if (open !== 1'b0) begin
+        fail($sformatf("%s: clamps open in state %0d after the loss", label, state));
+      end
+      if ((state === STATE_UP_WAIT || state === STATE_UP_RESET) && partition_reset !== 4'b0000) begin
+        fail($sformatf("%s: partition reset %b in state %0d", label, partition_reset, state));
+      end
+      if ((state === STATE_UP_OPEN || state === STATE_UP) && partition_reset !== 4'b1111) begin
+        fail($sformatf("%s: partition reset %b in state %0d", label, partition_reset, state));
+      end
+    end
+
+    // The states must be UP, UP_WAIT, UP_RESET for 16 cycles, UP_OPEN for 4 and UP
+    text = "";
+    foreach (states[i]) text = {text, $sformatf(" %0d x%0d", states[i], lengths[i])};
+    $display("[edge %0d] %s: sequencer states after the loss (code x cycles):%s", edge_index, label, text);
+    if (states.size() != 5 || states[0] !== STATE_UP || lengths[0] > 4 || states[1] !== STATE_UP_WAIT
+        || states[2] !== STATE_UP_RESET || lengths[2] != UP_RESET_CYCLES || states[3] !== STATE_UP_OPEN
+        || lengths[3] != UP_OPEN_CYCLES || states[4] !== STATE_UP) begin
+      fail($sformatf("%s: the sequencer did not go UP, UP_WAIT, UP_RESET (16), UP_OPEN (4), UP", label));
+    end
+
+    // Registers and weights once the stream has run out
+    while (stream_on) begin
+      @(posedge clk);
+      if (wgt_update !== 1'b0) updates++;
+    end
+    repeat (100) @(posedge clk);
+    if (updates != 0) fail($sformatf("%s: %0d wgt_update pulses after the loss", label, updates));
+    read_check(12'h220, (offset < 0) ? 32'h0 : 32'h1, {label, ": RESULT_CANCEL"});
+    read_check(12'h21C, 32'h1, {label, ": WGT_UPDATE"});
+    read_check(12'h108, 32'h4, {label, ": PWR_ERR"});
+    read_check(12'h104, 32'h38, {label, ": PWR_STATUS"});
+    for (int element = 0; element < 16; element++) begin
+      logic [31:0] data;
+      bit error;
+      apb_access(1'b0, 12'h180 + 12'(4 * element), '0, data, error);
+      if (error || data[19:0] !== held[20 * element +: 20]) begin
+        fail($sformatf("%s: WGT %0d reads %h (pslverr %b), expected the held %h", label, element, data[19:0], error,
+                       held[20 * element +: 20]));
+      end
+    end
+    if (wgt_data !== held) fail($sformatf("%s: wgt_data %h is not the first result's weights %h", label, wgt_data, held));
+    if (expected_weights.size() != 0) fail($sformatf("%s: the first result's update never came", label));
+    $display("[edge %0d] %s: %0d wgt_update after the loss, wgt_data and WGT 0 to 15 hold the first result's weights, %0s",
+             edge_index, label, updates, errors == faults_before ? "no fault" : $sformatf("%0d faults", errors - faults_before));
+  endtask
+
+  // Play the traffic case's first two frames three times, with a loss around the second capture
+  task automatic capture_loss_phase(string path);
+    logic [319:0] held;
+    int estimates;
+    int target;
+    int offsets [3];
+    string labels [3];
+    case_event_t kept [$];
+
+    case_samples.delete();
+    case_events.delete();
+    expected_weights.delete();
+    expected_origin.delete();
+    count_names.delete();
+    count_values.delete();
+    load_case(path);
+    if (!find_probes()) begin
+      fail("no register of the sequencer's state or of the result capture found in the netlist");
+      return;
+    end
+    estimates = 0;
+    target = -1;
+    foreach (case_events[i]) begin
+      if (case_events[i].kind == "est") begin
+        estimates++;
+        if (estimates == 2) target = case_events[i].sample;
+      end
+      if (estimates <= 2 && case_events[i].kind == "est") kept.push_back(case_events[i]);
+    end
+    if (target < 0 || expected_weights.size() < 2) begin
+      fail($sformatf("%s has fewer than two frames with results", path));
+      return;
+    end
+    case_events = kept;
+    held = expected_weights[0];
+    if (held === expected_weights[1]) fail("the two results have equal weights, so a commit could not be told from a hold");
+
+    offsets = '{-1, 0, 1};
+    labels = '{"capture loss before", "capture loss at", "capture loss after"};
+    for (int index = 0; index < 3; index++) begin
+      $display("[edge %0d] %s: power-good falls %0d cycle(s) from the capture edge of a result", edge_index,
+               labels[index], offsets[index]);
+      capture_loss_case(offsets[index], labels[index], held, target);
+    end
+  endtask
+
   // Reset, play the case and drain
   initial begin
     string path;
@@ -664,6 +991,11 @@ module power_cycle_tb;
     end
     if (last_sample == sample_count && power_ups < 3) fail($sformatf("only %0d power-ups seen", power_ups));
     if (last_sample == sample_count && first_after_up_checked == 0) fail("no update followed a power-up");
+
+    // Losses at the capture of a result
+    if (!$value$plusargs("capture_case=%s", path)) path = "tests/cases/history.case";
+    capture_loss_phase(path);
+
     if (errors == 0) begin
       $display("power-cycle simulation PASS");
     end else begin
