@@ -97,6 +97,22 @@ set top_signal_layers Metal2-TopMetal1
 set top_max_signal_layer TopMetal1
 set top_supply_layer TopMetal2
 
+# TopMetal2 straps of the top and lanes for them in the partitions
+# The top draws its TopMetal2 straps in groups of VDD_TRK, VSS and VDD every 78 um, and over a
+# partition a group runs in a lane of 40 um. The partition fills the rest of its TopMetal2, which
+# gives it the kit's density on that layer alone. The lanes are centred 29.37 um above the
+# partition's bottom edge and every 78 um on. For the north partitions (y = 1,175.58 um) and the
+# mirrored south ones (y = 30.24 um), both 892.08 um high, that puts every lane at the same height
+# modulo 78 um: 2 x 29.37 = 30.24 + 892.08 - 1,175.58 + 4 x 78. The top checks it for each
+# partition. The fill is in the partition's GDS alone, not in its abstract, since the grid
+# generator refuses a partition whose TopMetal1 pins lie under TopMetal2 obstructions. The top's
+# drc checks the spacing of its straps to the fill.
+set tm2_pitch 78.0
+set tm2_width 8.0
+set tm2_spacing 5.0
+set part_tm2_lane 40.0
+set part_tm2_lane_offset 29.37
+
 # Global routing adjustments
 # Metal2 is kept free for the cells' pin access, which halves detailed routing time.
 set part_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -114,6 +114,6 @@ reason = "the pin closes the clamps through gates alone and sets the power-loss 
 # chip's abutting straps feed it. The lists are written by
 # scripts/supply_sources.py from the top's placed DEF.
 [power]
-sources.VDD = [["TopMetal2", 1.0, 2051.24], ["TopMetal2", 4199.0, 2051.24], ["TopMetal2", 1.0, 2012.24], ["TopMetal2", 4199.0, 2012.24], ["TopMetal2", 1.0, 1973.24], ["TopMetal2", 4199.0, 1973.24], ["TopMetal2", 1.0, 1934.24], ["TopMetal2", 4199.0, 1934.24], ["TopMetal2", 1.0, 1895.24], ["TopMetal2", 4199.0, 1895.24], ["TopMetal2", 1.0, 1856.24], ["TopMetal2", 4199.0, 1856.24], ["TopMetal2", 1.0, 1817.24], ["TopMetal2", 4199.0, 1817.24], ["TopMetal2", 1.0, 1778.24], ["TopMetal2", 4199.0, 1778.24], ["TopMetal2", 1.0, 1739.24], ["TopMetal2", 4199.0, 1739.24], ["TopMetal2", 1.0, 1700.24], ["TopMetal2", 4199.0, 1700.24], ["TopMetal2", 1.0, 1661.24], ["TopMetal2", 4199.0, 1661.24], ["TopMetal2", 1.0, 1622.24], ["TopMetal2", 4199.0, 1622.24], ["TopMetal2", 1.0, 1583.24], ["TopMetal2", 4199.0, 1583.24], ["TopMetal2", 1.0, 1544.24], ["TopMetal2", 4199.0, 1544.24], ["TopMetal2", 1.0, 1505.24], ["TopMetal2", 4199.0, 1505.24], ["TopMetal2", 1.0, 1466.24], ["TopMetal2", 4199.0, 1466.24], ["TopMetal2", 1.0, 1427.24], ["TopMetal2", 4199.0, 1427.24], ["TopMetal2", 1.0, 1388.24], ["TopMetal2", 4199.0, 1388.24], ["TopMetal2", 1.0, 1349.24], ["TopMetal2", 4199.0, 1349.24], ["TopMetal2", 1.0, 1310.24], ["TopMetal2", 4199.0, 1310.24], ["TopMetal2", 1.0, 1271.24], ["TopMetal2", 4199.0, 1271.24], ["TopMetal2", 1.0, 1232.24], ["TopMetal2", 4199.0, 1232.24], ["TopMetal2", 1.0, 1193.24], ["TopMetal2", 4199.0, 1193.24], ["TopMetal2", 1.0, 1154.24], ["TopMetal2", 4199.0, 1154.24], ["TopMetal2", 1.0, 1115.24], ["TopMetal2", 4199.0, 1115.24], ["TopMetal2", 1.0, 1076.24], ["TopMetal2", 4199.0, 1076.24], ["TopMetal2", 1.0, 1037.24], ["TopMetal2", 4199.0, 1037.24], ["TopMetal2", 1.0, 998.24], ["TopMetal2", 4199.0, 998.24], ["TopMetal2", 1.0, 959.24], ["TopMetal2", 4199.0, 959.24], ["TopMetal2", 1.0, 920.24], ["TopMetal2", 4199.0, 920.24], ["TopMetal2", 1.0, 881.24], ["TopMetal2", 4199.0, 881.24], ["TopMetal2", 1.0, 842.24], ["TopMetal2", 4199.0, 842.24], ["TopMetal2", 1.0, 803.24], ["TopMetal2", 4199.0, 803.24], ["TopMetal2", 1.0, 764.24], ["TopMetal2", 4199.0, 764.24], ["TopMetal2", 1.0, 725.24], ["TopMetal2", 4199.0, 725.24], ["TopMetal2", 1.0, 686.24], ["TopMetal2", 4199.0, 686.24], ["TopMetal2", 1.0, 647.24], ["TopMetal2", 4199.0, 647.24], ["TopMetal2", 1.0, 608.24], ["TopMetal2", 4199.0, 608.24], ["TopMetal2", 1.0, 569.24], ["TopMetal2", 4199.0, 569.24], ["TopMetal2", 1.0, 530.24], ["TopMetal2", 4199.0, 530.24], ["TopMetal2", 1.0, 491.24], ["TopMetal2", 4199.0, 491.24], ["TopMetal2", 1.0, 452.24], ["TopMetal2", 4199.0, 452.24], ["TopMetal2", 1.0, 413.24], ["TopMetal2", 4199.0, 413.24], ["TopMetal2", 1.0, 374.24], ["TopMetal2", 4199.0, 374.24], ["TopMetal2", 1.0, 335.24], ["TopMetal2", 4199.0, 335.24], ["TopMetal2", 1.0, 296.24], ["TopMetal2", 4199.0, 296.24], ["TopMetal2", 1.0, 257.24], ["TopMetal2", 4199.0, 257.24], ["TopMetal2", 1.0, 218.24], ["TopMetal2", 4199.0, 218.24], ["TopMetal2", 1.0, 179.24], ["TopMetal2", 4199.0, 179.24], ["TopMetal2", 1.0, 140.24], ["TopMetal2", 4199.0, 140.24], ["TopMetal2", 1.0, 101.24], ["TopMetal2", 4199.0, 101.24], ["TopMetal2", 1.0, 62.24], ["TopMetal2", 4199.0, 62.24]]
-sources.VDD_TRK = [["TopMetal2", 1.0, 2064.24], ["TopMetal2", 4199.0, 2064.24], ["TopMetal2", 1.0, 2025.24], ["TopMetal2", 4199.0, 2025.24], ["TopMetal2", 1.0, 1986.24], ["TopMetal2", 4199.0, 1986.24], ["TopMetal2", 1.0, 1947.24], ["TopMetal2", 4199.0, 1947.24], ["TopMetal2", 1.0, 1908.24], ["TopMetal2", 4199.0, 1908.24], ["TopMetal2", 1.0, 1869.24], ["TopMetal2", 4199.0, 1869.24], ["TopMetal2", 1.0, 1830.24], ["TopMetal2", 4199.0, 1830.24], ["TopMetal2", 1.0, 1791.24], ["TopMetal2", 4199.0, 1791.24], ["TopMetal2", 1.0, 1752.24], ["TopMetal2", 4199.0, 1752.24], ["TopMetal2", 1.0, 1713.24], ["TopMetal2", 4199.0, 1713.24], ["TopMetal2", 1.0, 1674.24], ["TopMetal2", 4199.0, 1674.24], ["TopMetal2", 1.0, 1635.24], ["TopMetal2", 4199.0, 1635.24], ["TopMetal2", 1.0, 1596.24], ["TopMetal2", 4199.0, 1596.24], ["TopMetal2", 1.0, 1557.24], ["TopMetal2", 4199.0, 1557.24], ["TopMetal2", 1.0, 1518.24], ["TopMetal2", 4199.0, 1518.24], ["TopMetal2", 1.0, 1479.24], ["TopMetal2", 4199.0, 1479.24], ["TopMetal2", 1.0, 1440.24], ["TopMetal2", 4199.0, 1440.24], ["TopMetal2", 1.0, 1401.24], ["TopMetal2", 4199.0, 1401.24], ["TopMetal2", 1.0, 1362.24], ["TopMetal2", 4199.0, 1362.24], ["TopMetal2", 1.0, 1323.24], ["TopMetal2", 4199.0, 1323.24], ["TopMetal2", 1.0, 1284.24], ["TopMetal2", 4199.0, 1284.24], ["TopMetal2", 1.0, 1245.24], ["TopMetal2", 4199.0, 1245.24], ["TopMetal2", 1.0, 1206.24], ["TopMetal2", 4199.0, 1206.24], ["TopMetal2", 1.0, 1167.24], ["TopMetal2", 4199.0, 1167.24], ["TopMetal2", 1.0, 1128.24], ["TopMetal2", 4199.0, 1128.24], ["TopMetal2", 1.0, 1089.24], ["TopMetal2", 4199.0, 1089.24], ["TopMetal2", 1.0, 1050.24], ["TopMetal2", 4199.0, 1050.24], ["TopMetal2", 1.0, 1011.24], ["TopMetal2", 4199.0, 1011.24], ["TopMetal2", 1.0, 972.24], ["TopMetal2", 4199.0, 972.24], ["TopMetal2", 1.0, 933.24], ["TopMetal2", 4199.0, 933.24], ["TopMetal2", 1.0, 894.24], ["TopMetal2", 4199.0, 894.24], ["TopMetal2", 1.0, 855.24], ["TopMetal2", 4199.0, 855.24], ["TopMetal2", 1.0, 816.24], ["TopMetal2", 4199.0, 816.24], ["TopMetal2", 1.0, 777.24], ["TopMetal2", 4199.0, 777.24], ["TopMetal2", 1.0, 738.24], ["TopMetal2", 4199.0, 738.24], ["TopMetal2", 1.0, 699.24], ["TopMetal2", 4199.0, 699.24], ["TopMetal2", 1.0, 660.24], ["TopMetal2", 4199.0, 660.24], ["TopMetal2", 1.0, 621.24], ["TopMetal2", 4199.0, 621.24], ["TopMetal2", 1.0, 582.24], ["TopMetal2", 4199.0, 582.24], ["TopMetal2", 1.0, 543.24], ["TopMetal2", 4199.0, 543.24], ["TopMetal2", 1.0, 504.24], ["TopMetal2", 4199.0, 504.24], ["TopMetal2", 1.0, 465.24], ["TopMetal2", 4199.0, 465.24], ["TopMetal2", 1.0, 426.24], ["TopMetal2", 4199.0, 426.24], ["TopMetal2", 1.0, 387.24], ["TopMetal2", 4199.0, 387.24], ["TopMetal2", 1.0, 348.24], ["TopMetal2", 4199.0, 348.24], ["TopMetal2", 1.0, 309.24], ["TopMetal2", 4199.0, 309.24], ["TopMetal2", 1.0, 270.24], ["TopMetal2", 4199.0, 270.24], ["TopMetal2", 1.0, 231.24], ["TopMetal2", 4199.0, 231.24], ["TopMetal2", 1.0, 192.24], ["TopMetal2", 4199.0, 192.24], ["TopMetal2", 1.0, 153.24], ["TopMetal2", 4199.0, 153.24], ["TopMetal2", 1.0, 114.24], ["TopMetal2", 4199.0, 114.24], ["TopMetal2", 1.0, 75.24], ["TopMetal2", 4199.0, 75.24], ["TopMetal2", 1.0, 36.24], ["TopMetal2", 4199.0, 36.24]]
-sources.VSS = [["TopMetal2", 1.0, 2038.24], ["TopMetal2", 4199.0, 2038.24], ["TopMetal2", 1.0, 1999.24], ["TopMetal2", 4199.0, 1999.24], ["TopMetal2", 1.0, 1960.24], ["TopMetal2", 4199.0, 1960.24], ["TopMetal2", 1.0, 1921.24], ["TopMetal2", 4199.0, 1921.24], ["TopMetal2", 1.0, 1882.24], ["TopMetal2", 4199.0, 1882.24], ["TopMetal2", 1.0, 1843.24], ["TopMetal2", 4199.0, 1843.24], ["TopMetal2", 1.0, 1804.24], ["TopMetal2", 4199.0, 1804.24], ["TopMetal2", 1.0, 1765.24], ["TopMetal2", 4199.0, 1765.24], ["TopMetal2", 1.0, 1726.24], ["TopMetal2", 4199.0, 1726.24], ["TopMetal2", 1.0, 1687.24], ["TopMetal2", 4199.0, 1687.24], ["TopMetal2", 1.0, 1648.24], ["TopMetal2", 4199.0, 1648.24], ["TopMetal2", 1.0, 1609.24], ["TopMetal2", 4199.0, 1609.24], ["TopMetal2", 1.0, 1570.24], ["TopMetal2", 4199.0, 1570.24], ["TopMetal2", 1.0, 1531.24], ["TopMetal2", 4199.0, 1531.24], ["TopMetal2", 1.0, 1492.24], ["TopMetal2", 4199.0, 1492.24], ["TopMetal2", 1.0, 1453.24], ["TopMetal2", 4199.0, 1453.24], ["TopMetal2", 1.0, 1414.24], ["TopMetal2", 4199.0, 1414.24], ["TopMetal2", 1.0, 1375.24], ["TopMetal2", 4199.0, 1375.24], ["TopMetal2", 1.0, 1336.24], ["TopMetal2", 4199.0, 1336.24], ["TopMetal2", 1.0, 1297.24], ["TopMetal2", 4199.0, 1297.24], ["TopMetal2", 1.0, 1258.24], ["TopMetal2", 4199.0, 1258.24], ["TopMetal2", 1.0, 1219.24], ["TopMetal2", 4199.0, 1219.24], ["TopMetal2", 1.0, 1180.24], ["TopMetal2", 4199.0, 1180.24], ["TopMetal2", 1.0, 1141.24], ["TopMetal2", 4199.0, 1141.24], ["TopMetal2", 1.0, 1102.24], ["TopMetal2", 4199.0, 1102.24], ["TopMetal2", 1.0, 1063.24], ["TopMetal2", 4199.0, 1063.24], ["TopMetal2", 1.0, 1024.24], ["TopMetal2", 4199.0, 1024.24], ["TopMetal2", 1.0, 985.24], ["TopMetal2", 4199.0, 985.24], ["TopMetal2", 1.0, 946.24], ["TopMetal2", 4199.0, 946.24], ["TopMetal2", 1.0, 907.24], ["TopMetal2", 4199.0, 907.24], ["TopMetal2", 1.0, 868.24], ["TopMetal2", 4199.0, 868.24], ["TopMetal2", 1.0, 829.24], ["TopMetal2", 4199.0, 829.24], ["TopMetal2", 1.0, 790.24], ["TopMetal2", 4199.0, 790.24], ["TopMetal2", 1.0, 751.24], ["TopMetal2", 4199.0, 751.24], ["TopMetal2", 1.0, 712.24], ["TopMetal2", 4199.0, 712.24], ["TopMetal2", 1.0, 673.24], ["TopMetal2", 4199.0, 673.24], ["TopMetal2", 1.0, 634.24], ["TopMetal2", 4199.0, 634.24], ["TopMetal2", 1.0, 595.24], ["TopMetal2", 4199.0, 595.24], ["TopMetal2", 1.0, 556.24], ["TopMetal2", 4199.0, 556.24], ["TopMetal2", 1.0, 517.24], ["TopMetal2", 4199.0, 517.24], ["TopMetal2", 1.0, 478.24], ["TopMetal2", 4199.0, 478.24], ["TopMetal2", 1.0, 439.24], ["TopMetal2", 4199.0, 439.24], ["TopMetal2", 1.0, 400.24], ["TopMetal2", 4199.0, 400.24], ["TopMetal2", 1.0, 361.24], ["TopMetal2", 4199.0, 361.24], ["TopMetal2", 1.0, 322.24], ["TopMetal2", 4199.0, 322.24], ["TopMetal2", 1.0, 283.24], ["TopMetal2", 4199.0, 283.24], ["TopMetal2", 1.0, 244.24], ["TopMetal2", 4199.0, 244.24], ["TopMetal2", 1.0, 205.24], ["TopMetal2", 4199.0, 205.24], ["TopMetal2", 1.0, 166.24], ["TopMetal2", 4199.0, 166.24], ["TopMetal2", 1.0, 127.24], ["TopMetal2", 4199.0, 127.24], ["TopMetal2", 1.0, 88.24], ["TopMetal2", 4199.0, 88.24], ["TopMetal2", 1.0, 49.24], ["TopMetal2", 4199.0, 49.24]]
+sources.VDD = [["TopMetal2", 1.0, 1997.95], ["TopMetal2", 4199.0, 1997.95], ["TopMetal2", 1.0, 1919.95], ["TopMetal2", 4199.0, 1919.95], ["TopMetal2", 1.0, 1841.95], ["TopMetal2", 4199.0, 1841.95], ["TopMetal2", 1.0, 1763.95], ["TopMetal2", 4199.0, 1763.95], ["TopMetal2", 1.0, 1685.95], ["TopMetal2", 4199.0, 1685.95], ["TopMetal2", 1.0, 1607.95], ["TopMetal2", 4199.0, 1607.95], ["TopMetal2", 1.0, 1529.95], ["TopMetal2", 4199.0, 1529.95], ["TopMetal2", 1.0, 1451.95], ["TopMetal2", 4199.0, 1451.95], ["TopMetal2", 1.0, 1373.95], ["TopMetal2", 4199.0, 1373.95], ["TopMetal2", 1.0, 1295.95], ["TopMetal2", 4199.0, 1295.95], ["TopMetal2", 1.0, 1217.95], ["TopMetal2", 4199.0, 1217.95], ["TopMetal2", 1.0, 1139.95], ["TopMetal2", 4199.0, 1139.95], ["TopMetal2", 1.0, 1061.95], ["TopMetal2", 4199.0, 1061.95], ["TopMetal2", 1.0, 983.95], ["TopMetal2", 4199.0, 983.95], ["TopMetal2", 1.0, 905.95], ["TopMetal2", 4199.0, 905.95], ["TopMetal2", 1.0, 827.95], ["TopMetal2", 4199.0, 827.95], ["TopMetal2", 1.0, 749.95], ["TopMetal2", 4199.0, 749.95], ["TopMetal2", 1.0, 671.95], ["TopMetal2", 4199.0, 671.95], ["TopMetal2", 1.0, 593.95], ["TopMetal2", 4199.0, 593.95], ["TopMetal2", 1.0, 515.95], ["TopMetal2", 4199.0, 515.95], ["TopMetal2", 1.0, 437.95], ["TopMetal2", 4199.0, 437.95], ["TopMetal2", 1.0, 359.95], ["TopMetal2", 4199.0, 359.95], ["TopMetal2", 1.0, 281.95], ["TopMetal2", 4199.0, 281.95], ["TopMetal2", 1.0, 203.95], ["TopMetal2", 4199.0, 203.95], ["TopMetal2", 1.0, 125.95], ["TopMetal2", 4199.0, 125.95]]
+sources.VDD_TRK = [["TopMetal2", 1.0, 2049.95], ["TopMetal2", 4199.0, 2049.95], ["TopMetal2", 1.0, 1971.95], ["TopMetal2", 4199.0, 1971.95], ["TopMetal2", 1.0, 1893.95], ["TopMetal2", 4199.0, 1893.95], ["TopMetal2", 1.0, 1815.95], ["TopMetal2", 4199.0, 1815.95], ["TopMetal2", 1.0, 1737.95], ["TopMetal2", 4199.0, 1737.95], ["TopMetal2", 1.0, 1659.95], ["TopMetal2", 4199.0, 1659.95], ["TopMetal2", 1.0, 1581.95], ["TopMetal2", 4199.0, 1581.95], ["TopMetal2", 1.0, 1503.95], ["TopMetal2", 4199.0, 1503.95], ["TopMetal2", 1.0, 1425.95], ["TopMetal2", 4199.0, 1425.95], ["TopMetal2", 1.0, 1347.95], ["TopMetal2", 4199.0, 1347.95], ["TopMetal2", 1.0, 1269.95], ["TopMetal2", 4199.0, 1269.95], ["TopMetal2", 1.0, 1191.95], ["TopMetal2", 4199.0, 1191.95], ["TopMetal2", 1.0, 1113.95], ["TopMetal2", 4199.0, 1113.95], ["TopMetal2", 1.0, 1035.95], ["TopMetal2", 4199.0, 1035.95], ["TopMetal2", 1.0, 957.95], ["TopMetal2", 4199.0, 957.95], ["TopMetal2", 1.0, 879.95], ["TopMetal2", 4199.0, 879.95], ["TopMetal2", 1.0, 801.95], ["TopMetal2", 4199.0, 801.95], ["TopMetal2", 1.0, 723.95], ["TopMetal2", 4199.0, 723.95], ["TopMetal2", 1.0, 645.95], ["TopMetal2", 4199.0, 645.95], ["TopMetal2", 1.0, 567.95], ["TopMetal2", 4199.0, 567.95], ["TopMetal2", 1.0, 489.95], ["TopMetal2", 4199.0, 489.95], ["TopMetal2", 1.0, 411.95], ["TopMetal2", 4199.0, 411.95], ["TopMetal2", 1.0, 333.95], ["TopMetal2", 4199.0, 333.95], ["TopMetal2", 1.0, 255.95], ["TopMetal2", 4199.0, 255.95], ["TopMetal2", 1.0, 177.95], ["TopMetal2", 4199.0, 177.95], ["TopMetal2", 1.0, 99.95], ["TopMetal2", 4199.0, 99.95]]
+sources.VSS = [["TopMetal2", 1.0, 2062.95], ["TopMetal2", 4199.0, 2062.95], ["TopMetal2", 1.0, 1984.95], ["TopMetal2", 4199.0, 1984.95], ["TopMetal2", 1.0, 1906.95], ["TopMetal2", 4199.0, 1906.95], ["TopMetal2", 1.0, 1828.95], ["TopMetal2", 4199.0, 1828.95], ["TopMetal2", 1.0, 1750.95], ["TopMetal2", 4199.0, 1750.95], ["TopMetal2", 1.0, 1672.95], ["TopMetal2", 4199.0, 1672.95], ["TopMetal2", 1.0, 1594.95], ["TopMetal2", 4199.0, 1594.95], ["TopMetal2", 1.0, 1516.95], ["TopMetal2", 4199.0, 1516.95], ["TopMetal2", 1.0, 1438.95], ["TopMetal2", 4199.0, 1438.95], ["TopMetal2", 1.0, 1360.95], ["TopMetal2", 4199.0, 1360.95], ["TopMetal2", 1.0, 1282.95], ["TopMetal2", 4199.0, 1282.95], ["TopMetal2", 1.0, 1204.95], ["TopMetal2", 4199.0, 1204.95], ["TopMetal2", 1.0, 1126.95], ["TopMetal2", 4199.0, 1126.95], ["TopMetal2", 1.0, 1048.95], ["TopMetal2", 4199.0, 1048.95], ["TopMetal2", 1.0, 970.95], ["TopMetal2", 4199.0, 970.95], ["TopMetal2", 1.0, 892.95], ["TopMetal2", 4199.0, 892.95], ["TopMetal2", 1.0, 814.95], ["TopMetal2", 4199.0, 814.95], ["TopMetal2", 1.0, 736.95], ["TopMetal2", 4199.0, 736.95], ["TopMetal2", 1.0, 658.95], ["TopMetal2", 4199.0, 658.95], ["TopMetal2", 1.0, 580.95], ["TopMetal2", 4199.0, 580.95], ["TopMetal2", 1.0, 502.95], ["TopMetal2", 4199.0, 502.95], ["TopMetal2", 1.0, 424.95], ["TopMetal2", 4199.0, 424.95], ["TopMetal2", 1.0, 346.95], ["TopMetal2", 4199.0, 346.95], ["TopMetal2", 1.0, 268.95], ["TopMetal2", 4199.0, 268.95], ["TopMetal2", 1.0, 190.95], ["TopMetal2", 4199.0, 190.95], ["TopMetal2", 1.0, 112.95], ["TopMetal2", 4199.0, 112.95]]
