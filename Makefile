@@ -10,6 +10,8 @@ SHELL := bash
 BUILD := build
 PDK_ROOT ?= /opt/pdk
 SIGNOFF ?= signoff
+# Options of the whole sign-off runs, such as --record or --release
+SIGNOFF_FLAGS ?=
 SIGNOFF_SDC_DIR ?= /opt/signoff
 export PDK_ROOT THREADS SIGNOFF_SDC_DIR
 

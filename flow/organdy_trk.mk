@@ -2,6 +2,7 @@
 
 TOP_PNR := $(PNR_DIR)/$(TOP)
 TOP_FINAL_DEF := $(TOP_PNR)/final.def
+TOP_STREAM := $(TOP_PNR)/streamed.gds
 TOP_GDS := $(TOP_PNR)/final.gds
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
 TOP_ROUTE_SCRIPTS := flow/settings.tcl flow/scan_enable.tcl $(addprefix flow/$(TOP)/,run_route.tcl cts.tcl route.tcl finish.tcl) \
@@ -35,16 +36,23 @@ route-top: $(TOP_FINAL_DEF)
 $(TOP_PNR)/part_gds.sha256: FORCE
 	@scripts/stamp $@ $(PART_FINAL_GDS) $(PART_FINAL_DIR)/$(PART).lef
 
-$(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_PNR)/part_gds.sha256 flow/def2gds.py
+$(TOP_STREAM): $(TOP_FINAL_DEF) $(TOP_PNR)/part_gds.sha256 flow/def2gds.py
 	@echo "stream: $(TOP)"
 	@$(PYTHON_EXE) flow/def2gds.py --def $< --lef $(TECH_LEF) $(CELL_LEF) $(PART_FINAL_DIR)/$(PART).lef \
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PART_FINAL_GDS) --out $@
+
+# Fill the top's own ground, into its top cell alone
+# Each partition keeps out the layers that it draws. The TopMetal2 straps and the partitions' own
+# fill already cover over half of the die on that layer, and more would pass the kit's 70% (TM2.d).
+$(TOP_GDS): $(TOP_STREAM) flow/fill.py
+	@echo "fill: $(TOP)"
+	@$(PYTHON_EXE) flow/fill.py --gds $< --out $@ --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
 gds-top: $(TOP_GDS)
 
 # Whole sign-off, and a quick run of the checks that need no GDS and no partition run
 signoff-top: $(TOP_FINAL_DEF) $(TOP_GDS)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(TOP_SIGNOFF)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF)
 
 signoff-top-quick: $(TOP_FINAL_DEF)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks,routing,placement,grid,ir \

@@ -2,6 +2,7 @@
 
 PART_PNR := $(PNR_DIR)/$(PART)
 PART_FINAL_DEF := $(PART_PNR)/final.def
+PART_STREAM := $(PART_PNR)/streamed.gds
 PART_GDS := $(PART_PNR)/final.gds
 PART_VIEWS_DONE := $(PART_PNR)/views.done
 PART_SIGNOFF := $(BUILD)/signoff/$(PART)
@@ -28,10 +29,20 @@ $(PART_FINAL_DEF): $(PART_PNR)/route_inputs.sha256 $(PART_PNR)/place.done
 route-part: $(PART_FINAL_DEF)
 
 # Stream, with the kit's cells and SRAMs
-$(PART_GDS): $(PART_FINAL_DEF) flow/def2gds.py
+$(PART_STREAM): $(PART_FINAL_DEF) flow/def2gds.py
 	@echo "stream: $(PART)"
 	@$(PYTHON_EXE) flow/def2gds.py --def $< --lef $(LEF) --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds) --out $@
+
+# Fill every layer, into the partition's top cell alone
+# The top's TopMetal2 straps cross the partition in the lanes that flow/settings.tcl places, so
+# the fill leaves those free.
+PART_TM2_LANES = $(foreach name,part_tm2_lane_offset part_tm2_lane tm2_pitch,\
+  $(shell sed -n 's/^set $(name) \([0-9.]*\)$$/\1/p' flow/settings.tcl))
+
+$(PART_GDS): $(PART_STREAM) flow/fill.py flow/settings.tcl
+	@echo "fill: $(PART)"
+	@$(PYTHON_EXE) flow/fill.py --gds $< --out $@ --lanes TopMetal2 $(PART_TM2_LANES)
 
 gds-part: $(PART_GDS)
 
@@ -53,7 +64,7 @@ $(PART_VIEWS): $(PART_VIEWS_DONE)
 
 # Whole sign-off, and a quick look at slack and limits between layouts
 signoff-part: $(PART_FINAL_DEF) $(PART_GDS)
-	$(SIGNOFF) run signoff/$(PART).toml -j 4 --out $(PART_SIGNOFF)
+	$(SIGNOFF) run signoff/$(PART).toml -j 4 $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF)
 
 signoff-part-quick: $(PART_FINAL_DEF)
 	$(SIGNOFF) run signoff/$(PART).toml -j 4 --only slack,electrical --out $(PART_SIGNOFF)_quick

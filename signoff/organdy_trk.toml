@@ -22,9 +22,11 @@ gds = "build/pnr/organdy_trk/final.gds"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 # Decks
-# The top has over 10,000 cells, so drc runs the kit's main rules as at a release.
+# The top has over 10,000 cells, so drc runs the kit's main rules as at a
+# release. One run with the extra rules is recorded in runs/closure.rst.
 [decks]
 extra_rules = false
+density = true
 
 # Modes
 [[mode]]

@@ -12,6 +12,12 @@ gds = "build/pnr/trk_part/final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# Decks
+# The partition is filled on every layer, TopMetal2 between the lanes of the
+# top's straps, so the kit's density rules hold for it alone.
+[decks]
+density = true
+
 # Modes
 [[mode]]
 name = "func"
