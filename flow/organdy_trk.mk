@@ -12,7 +12,7 @@ PART_FINAL_DIR := $(PNR_DIR)/$(PART)
 PART_FINAL_GDS := $(PART_FINAL_DIR)/final.gds
 PYTHON_EXE ?= python3
 
-.PHONY: route-top gds-top signoff-top signoff-top-quick picture-top report-scan-enable
+.PHONY: route-top gds-top signoff-top signoff-top-quick picture-top report-scan-enable ir-figures
 
 # Clock trees, routing and finish, on six threads
 $(TOP_PNR)/route_inputs.sha256: FORCE
@@ -76,3 +76,9 @@ report-scan-enable: $(PART_FINAL_DEF) $(TOP_FINAL_DEF)
 	    echo "$$level:"; grep -E "^scan" $(PNR_DIR)/$$level/scan_enable_$$corner.log; \
 	  done; \
 	done
+
+# Static drop of each rail at both levels from the sign-off runs' voltage files, and the top's drop
+# maps for the record
+ir-figures:
+	@python3 scripts/ir_figures.py $(PART)=$(PART_SIGNOFF) $(TOP)=$(TOP_SIGNOFF) --map-level $(TOP) \
+	  --die 4200x2100 --map-dir doc/images --block $(PART)=1065.6x892.08 --def $(TOP_FINAL_DEF)
