@@ -124,7 +124,7 @@ bench:
 
 # Placement of one level: name, netlist, views of the level below
 define place_level
-$(PNR_DIR)/$(1)/inputs.sha256: FORCE $(3)
+$(PNR_DIR)/$(1)/inputs.sha256: FORCE $(2) $(3)
 	@scripts/stamp $$@ --text "$$(TOOL_VERSIONS) $(LIBERTY) $(LEF)" $(2) $$(wildcard constraints/$(1)/*.sdc) \
 	  $$(wildcard flow/*.tcl flow/$(1)/*.tcl) $(3)
 

@@ -15,9 +15,9 @@ PYTHON_EXE ?= python3
 .PHONY: route-top gds-top signoff-top signoff-top-quick picture-top report-scan-enable ir-figures
 
 # Clock trees, routing and finish, on six threads
-$(TOP_PNR)/route_inputs.sha256: FORCE
+$(TOP_PNR)/route_inputs.sha256: FORCE $(PART_VIEWS_DONE)
 	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(LIBERTY) $(LEF)" $(TOP_ROUTE_SCRIPTS) \
-	  $(wildcard $(PART_FINAL_DIR)/$(PART)_*.lib)
+	  $(foreach corner,slow typ fast,$(PART_FINAL_DIR)/$(PART)_$(corner).lib)
 
 $(TOP_FINAL_DEF): THREADS = 6
 $(TOP_FINAL_DEF): $(TOP_PNR)/route_inputs.sha256 $(TOP_PNR)/place.done
