@@ -326,12 +326,13 @@ utilization, macros included, the core is 999,000 um^2, which at 1.2:1 is
 about 1,100 by 915 um. The final outline is derived from the placed area so
 that the finished partition stands at 52%.
 
-At the RTL freeze the routed partition's cells take 290,605 um^2 and its
-SRAMs 199,590 um^2, 490,195 um^2 in all. At 52% that needs a core of
-943,000 um^2. The core margins (6.72 um at the sides, 7.56 um at top and
-bottom) and about 3% for late repair bring the die to at most 1,000,000 um^2,
+At the RTL freeze the routed partition's cells take 292,846 um^2 and its
+SRAMs 199,591 um^2, 492,437 um^2 in all (sign-off run recorded in
+``runs/signoff.csv``). At 52% that needs a core of 947,000 um^2. The core
+margins (6.72 um at the sides, 7.56 um at top and bottom) and about 3% for
+late repair bring the die to at most 1,000,000 um^2,
 which is the partition's outline goal in its limits. The built die is
-1,065.12 x 892.08 um (950,172 um^2, 1.19:1), with the core at 53.2%.
+1,065.6 x 892.08 um (950,600 um^2, 1.19:1), with the core at 53.4%.
 
 The two SRAMs do not fit along one edge (784 + 417 um against 1,100 um less
 the halos). In the master, ``u_part0``, the 512x64 lies along the outer north

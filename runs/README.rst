@@ -172,3 +172,25 @@ that of the cells and macros, in um^2.
      - 0
      - 0
      - 428,410
+   * - `closure <closure.rst>`_
+     - ``trk_part``
+     - clean build and sign-off of commit ``cb2bfb6``
+     - +1.089
+     - 0.0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 292,846
+   * - `closure <closure.rst>`_
+     - ``organdy_trk``
+     - clean build and sign-off of commit ``cb2bfb6``
+     - +0.775
+     - 0.0
+     - +0.049 (fast, shift)
+     - 0
+     - 0
+     - 434,008
+
+The records `ir <ir.rst>`_ and `power_cycle <power_cycle.rst>`_ give the
+static drop of both rails and the clamp and power-cycle results of that
+build.

@@ -1,0 +1,650 @@
+Organdy-TRK integration notes
+=============================
+
+Organdy-TRK is delivered as one hard block, ``organdy_trk``, of 4,200 x
+2,100 um in IHP SG13G2. The four partitions ``u_part0`` to ``u_part3`` and
+their SRAMs are inside it. The block runs on ``clk`` at 115.2 MHz and on
+``pclk`` at 50 MHz. Its always-on logic runs on VDD and its partitions on
+VDD_TRK, which an off-chip load switch provides under the block's control.
+Every port is registered inside the block.
+
+Figures that depend on the layout come from the clean build and sign-off
+run of commit ``cb2bfb6`` (``make signoff``, recorded in ``runs/signoff.csv``
+and in the closure record of ``runs/``), and each names the report that gave
+it.
+
+Pins
+----
+
+``flow/pins.tcl`` fixes the position of every signal pin, so the positions
+depend only on the outline. Each pin is 0.2 um wide and 0.8 um deep and
+touches the die edge. Along the east and west edges the pins are 0.42 um
+apart, and along the north and south edges 1.92 um apart. A run takes its
+two layers in turn, starting with the first, and buses are placed in bit
+order. The table gives the centres of the first and last pins as they stand
+in the top's final DEF (``build/pnr/organdy_trk/final.def``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, in order
+     - Edge
+     - Layers
+     - First pin (um)
+     - Last pin (um)
+   * - ``tx_in_data[0]`` to ``[191]``, ``tx_in_valid``
+     - west
+     - Metal3, Metal5
+     - y = 1,009.68
+     - y = 1,090.32
+   * - ``tx_out_data[0]`` to ``[191]``, ``tx_out_valid``
+     - east
+     - Metal3, Metal5
+     - y = 1,009.68
+     - y = 1,090.32
+   * - ``apb_*`` by name, ``pclk``, ``presetn``, ``trk_pwr_req``,
+       ``trk_pwr_good``
+     - east
+     - Metal3, Metal5
+     - y = 969.78
+     - y = 1,005.06
+   * - ``est_data[0]`` to ``[78]``, ``est_ready``, ``est_valid``
+     - east
+     - Metal3, Metal5
+     - y = 1,094.94
+     - y = 1,128.54
+   * - ``wgt_data[0]`` to ``[319]``, ``wgt_update``
+     - north
+     - Metal2, Metal4
+     - x = 1,792.80
+     - x = 2,407.20
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``smp_data``,
+       ``smp_valid``, ``clk``, ``rst_n``, ``scan_out``
+     - south
+     - Metal2, Metal4
+     - x = 1,998.24
+     - x = 2,201.76
+
+The single control pins are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Layer
+     - Centre (um)
+   * - ``clk``
+     - south
+     - Metal2
+     - (2,163.36, 0.40)
+   * - ``rst_n``
+     - south
+     - Metal4
+     - (2,165.28, 0.40)
+   * - ``scan_en``
+     - south
+     - Metal4
+     - (2,034.72, 0.40)
+   * - ``test_mode``
+     - south
+     - Metal2
+     - (2,036.64, 0.40)
+   * - ``pclk``
+     - east
+     - Metal5
+     - (4,199.60, 1,003.80)
+   * - ``presetn``
+     - east
+     - Metal3
+     - (4,199.60, 1,004.22)
+   * - ``trk_pwr_req``
+     - east
+     - Metal5
+     - (4,199.60, 1,004.64)
+   * - ``trk_pwr_good``
+     - east
+     - Metal3
+     - (4,199.60, 1,005.06)
+
+The transmit pins are fixed so that tiles can abut. Bit b of ``tx_in_data``
+and of ``tx_out_data`` lies at y = 1,009.68 + 0.42 b um, on Metal3 for even
+b and on Metal5 for odd b. ``tx_in_valid`` and ``tx_out_valid`` lie at
+y = 1,090.32 um on Metal3. A tile's ``tx_out_*`` therefore meets its east
+neighbour's ``tx_in_*`` at the same height and on the same layer. If you
+change these heights, change them on both edges and for every tile.
+
+Clocks
+------
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The table gives that mean, from ``clk`` or ``pclk``
+at the pin to the registers, with a ``sg13g2_buf_4`` driving the pin. It
+also gives the spread from the earliest to the latest register, with the 5%
+derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean at the registers (ns)
+     - Earliest to latest (ns)
+   * - ``clk``
+     - slow, 1.08 V, 125 C
+     - 1.961
+     - 1.599 to 2.010
+   * - ``clk``
+     - typical, 1.20 V, 25 C
+     - 1.252
+     - not reported
+   * - ``clk``
+     - fast, 1.32 V, -40 C
+     - 0.846
+     - 0.705 to 0.903
+   * - ``pclk``
+     - slow
+     - 0.787
+     - 0.674 to 0.783
+   * - ``pclk``
+     - typical
+     - 0.514
+     - not reported
+   * - ``pclk``
+     - fast
+     - 0.357
+     - 0.304 to 0.377
+
+The means come from the clocks check of the top's sign-off run. The spreads
+come from the ``report_clock_latency`` output at the end of the route log of
+the top (``build/pnr/organdy_trk/route.log``, slow and fast only), over the
+top's own registers. Sign-off scales wire capacitance
+by 1.12 at the slow corner and the router's extraction does not, so the two
+sources differ by a few picoseconds. The same clocks check puts every
+register behind a port within 0.085 ns of the ``clk`` mean and within
+0.015 ns of the ``pclk`` mean in ``func`` at the slow corner.
+
+Balance your tree so that the registers at the far end of each port see
+``clk`` at the same moment as the block's mean, that is, so that your tree
+reaches the block's ``clk`` pin earlier than those registers by the mean in
+the table. Do the same for ``pclk`` against the APB master. The block's
+Liberty views carry the same delays as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, written without a
+driver on the pin, so a clock tree tool that reads them balances the block as
+a sink with that insertion delay. The block's own tree balances the
+partitions in exactly this way.
+
+Where a skew s remains, it moves budget between the two directions. If the
+registers outside see the clock s later than the block's mean, every input
+budget shrinks by s, every output budget grows by s and the hold margin of
+the outputs shrinks by s. If they see it s earlier, the reverse holds and the
+hold margin of the inputs shrinks by s.
+
+Inside each partition the registers see ``clk`` 0.802, 0.522 and 0.358 ns
+after the partition's clock pin at the slow, typical and fast corners, which
+its Liberty view carries (the partition's views logs,
+``build/pnr/trk_part/views_<corner>.log``). With the input driver of the
+partition's own constraints the route log of the partition gives 0.971 ns at
+slow and 0.420 ns at fast. The top's tree reaches the partition pins earlier
+than its own registers by about the view's latency (``report_arrival`` lines
+of the top's route log). You need none of these figures unless you time the
+block flat.
+
+Port budgets
+------------
+
+A budget is the time that the logic outside the block may use, counted from
+the mean clock arrival of the previous section. For an input it is the
+latest arrival at the pin, and for an output it is the time needed outside
+before the next edge. Every minimum budget is 0 ns. An input must therefore
+not change before the mean clock arrival, and the logic behind an output may
+need no hold time after it. ``trk_off`` is ``func`` with the clamps closed,
+and its budgets are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` and ``trk_off``
+     - ``shift`` (40 ns)
+   * - ``tx_in_*``
+     - clk
+     - 4.3 ns in
+     - 20 ns in
+   * - ``tx_out_*``
+     - clk
+     - 4.3 ns out
+     - 20 ns out
+   * - ``smp_*``
+     - clk
+     - 3.5 ns in
+     - 20 ns in
+   * - ``wgt_*``
+     - clk
+     - 3.9 ns out
+     - 20 ns out
+   * - ``est_data``, ``est_valid``
+     - clk
+     - 4.6 ns in
+     - 20 ns in
+   * - ``est_ready``
+     - clk
+     - 4.6 ns out
+     - 20 ns out
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - pclk
+     - 8.0 ns in
+     - 20 ns in
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - pclk
+     - 8.0 ns out
+     - 20 ns out
+   * - ``scan_in`` and ``scan_out`` bits 0, 1 and 3 to 18
+     - clk
+     - 4.34 ns in and out
+     - 20 ns in and out
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - pclk
+     - 10.0 ns in and out
+     - 20 ns in and out
+   * - ``scan_en``
+     - clk
+     - held at 0
+     - 20 ns in
+   * - ``test_mode``
+     - clk
+     - held at 0
+     - held at 1
+   * - ``rst_n``
+     - clk in ``shift``
+     - asynchronous, 8.0 ns inside the block
+     - 20 ns in
+   * - ``presetn``
+     - pclk in ``shift``
+     - asynchronous, 8.0 ns inside the block
+     - 20 ns in
+   * - ``trk_pwr_good``
+     - clk in ``shift``
+     - asynchronous, 8.0 ns inside the block
+     - 20 ns in
+   * - ``trk_pwr_req``
+     - clk in ``shift``
+     - asynchronous, 8.0 ns inside the block
+     - 20 ns out
+
+The budgets assume a ``sg13g2_buf_4`` driving every input and 15 fF on every
+output. A weaker driver or a heavier load comes out of the budget outside.
+
+The asynchronous rows give the bound that the block keeps inside itself
+instead of a budget. The resets reach their synchronizers, and
+``trk_pwr_good`` reaches the clamps, its synchronizer and the power-loss
+latch, within 8.0 ns of the pin. ``trk_pwr_good`` reaches the partitions'
+``scan_out`` bits through their clamps within 12.34 ns. ``trk_pwr_req``
+leaves its register and reaches the pin within 8.0 ns. None of these has a
+hold check. In ``shift`` the paths from ``rst_n`` and ``presetn`` to
+``est_ready``, ``apb_pready`` and ``apb_pslverr`` are false, because these
+outputs are masked by the resets through gates alone and the tester moves a
+reset only between shift sequences.
+
+Between two abutting tiles, ``tx_out_*`` of one tile is ready at
+8.68 - 4.3 - 0.3 = 4.08 ns and ``tx_in_*`` of the next is expected by
+4.3 ns. That leaves 0.22 ns for the connection and for the skew between the
+two tiles' clocks, so keep the tiles' ``clk`` balanced against each other.
+
+Supplies
+--------
+
+TopMetal2 is the kit's last layer, so the chip reaches the block's supplies
+at its edges. Every TopMetal2 strap of the block is horizontal, 8 um wide,
+runs from the west edge to the east edge and is a pin of its rail along its
+whole length. Your straps abut the block's at both edges, on TopMetal2 and
+at the same heights. The straps come in groups of VDD_TRK, VSS and VDD every
+78 um, in lanes that the partitions keep free of their own TopMetal2 fill,
+and their heights depend only on the outline (top's final DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Straps
+     - Centres, y (um)
+   * - VDD_TRK
+     - 26
+     - 99.95 + 78 k, k = 0 to 25, up to 2,049.95
+   * - VSS
+     - 26
+     - 112.95 + 78 k, k = 0 to 25, up to 2,062.95
+   * - VDD
+     - 25
+     - 125.95 + 78 k, k = 0 to 24, up to 1,997.95
+
+Feed every strap of every rail at both ends. The block's static drop was
+checked with each rail held at its nominal voltage at 1 um from the edge on
+both ends of each of its straps (``[power]`` sources of the top's sign-off
+configuration, written by ``scripts/supply_sources.py``, and held to the
+pins by ``scripts/check_taps.py``). Any drop in your grid comes on top of
+the block's budget. VDD_TRK comes from the load switch alone and must never
+be joined to VDD on the chip.
+
+The rail currents below are means over the sustained tracking workload of
+the testbench (``test=workload``) at the typical corner. There each supply is
+1.20 V, and the current is the power divided by that voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Feeds
+     - Power
+     - Current
+     - Source
+   * - VDD
+     - the top's always-on logic
+     - 16.84 mW
+     - 14.0 mA
+     - the top's sign-off run: 36.87 mW in all, less the partitions' 20.03 mW
+   * - VDD_TRK
+     - the four partitions
+     - 20.03 mW
+     - 16.7 mA
+     - the partition's sign-off run, 5.01 mW for each copy (its SRAMs
+       2.52 mW of it)
+   * - VSS
+     - both rails' return
+     - 36.87 mW
+     - 30.7 mA
+     - the sum of VDD and VDD_TRK
+
+The static drop of each rail at this workload and at 1.25 times it is
+recorded in ``runs/`` (record ``ir``).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Both are active low, asserted asynchronously and released through a two-flop
+synchronizer in their own domain, so you can release them at any time
+relative to the clocks. The partitions are reset only by the sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Clock
+     - Reset pin or source
+     - What it releases
+   * - ``u_clk_reset_sync``
+     - clk
+     - ``rst_n``
+     - the top's clk domain, two or three edges after ``rst_n`` rises
+   * - ``u_pclk_reset_sync``
+     - pclk
+     - ``presetn``
+     - the APB slave and ``SCRATCH``
+   * - ``u_apb.u_clk_reset_sync``
+     - pclk
+     - ``rst_n``
+     - the APB slave's copy of the clk reset, which answers a clk domain
+       access with ``apb_pslverr``
+   * - ``u_reset_sync`` in each partition
+     - clk
+     - partition reset from the sequencer
+     - the partition
+
+Each synchronizer ends in one kit mux (``sg13g2_mux2_1``), which passes the
+synchronized reset while ``test_mode`` is low and the raw reset while it is
+high. In test mode the tester therefore drives every reset pin of the top
+from ``rst_n`` and ``presetn``, and the partition reset follows ``rst_n``.
+
+Share ``rst_n`` with the DDC bank and the demodulator, or make every reset of
+the tracker come with a restart of the sample stream and of the
+demodulator's sample count. After ``rst_n`` rises, the DDC bank must start
+its stream no earlier than the fourth edge of ``clk``. Reset the APB master
+with ``presetn``, so that it does not offer again an access that the reset
+cut. After its own reset the beamformer must use the reset weight 128 + 0j,
+which is also what ``wgt_data`` holds after ``rst_n``.
+
+Samples and estimates
+---------------------
+
+A running stream keeps ``smp_valid`` high in every cycle, four beats a sample
+time. The block treats any cycle with ``smp_valid`` low followed by a high
+one as a restart. It then counts the beat as element 0 of sample time 0,
+abandons the window it is reading, cancels the frame's remaining windows and
+drops an estimate that it holds but has not started (``HDR_DROP_STREAM``).
+Every header position that the demodulator reports is a sample time on this
+24-bit count.
+
+The demodulator must therefore restart its own sample count with every
+restart of the stream, count exactly two samples per symbol, and report no
+header from before the restart. It should report each header within 60
+symbols (120 sample times) of the header's last symbol. A later report is
+still read as long as the window's oldest row is at most 500 sample times
+old, and is dropped and counted in ``WIN_DROP`` beyond that. The DDC bank
+must stay locked to exactly two samples per symbol, because a drift shows
+only as ``SLIP``.
+
+Load switch
+-----------
+
+The load switch sits between the board's VDD and the VDD_TRK straps. The
+block asks for the rail with ``trk_pwr_req`` high, and the switch reports the
+rail settled with ``trk_pwr_good`` high. The sequencer states are specified
+in *Organdy-TRK interface*, section Power sequencing. In normal operation
+the handshake runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Block
+     - Load switch
+   * - power-up (``PWR_CMD`` = 2, or ``rst_n``)
+     - raises ``trk_pwr_req`` and keeps the clamps closed and the partitions
+       in reset (``UP_WAIT``)
+     - ramps VDD_TRK and raises ``trk_pwr_good`` once the rail has settled
+   * - power-good seen
+     - after the two-flop synchronizer, holds the partition reset for 16
+       cycles (``UP_RESET``), releases it and waits 4 cycles (``UP_OPEN``),
+       then opens the clamps (``UP``)
+     - keeps ``trk_pwr_good`` high
+   * - power-down (``PWR_CMD`` = 1)
+     - in one cycle closes the clamps, asserts the partition reset and
+       lowers ``trk_pwr_req`` (``DOWN_WAIT``)
+     - lowers ``trk_pwr_good`` and cuts the rail
+   * - power-good low seen
+     - reaches ``OFF``, where a held power-up command is carried out
+     - keeps ``trk_pwr_good`` low until the rail has settled again
+
+``trk_pwr_req`` is high from ``rst_n`` on, so the partitions come up after
+every reset without software, and ``rst_n`` alone never switches the rail
+off. Both waits end after ``PWR_TIMEOUT`` x 16 cycles, which at the reset
+value of 4,096 is 65,536 cycles (569 us). Raise ``trk_pwr_good`` within that
+time of ``trk_pwr_req`` rising, and lower it within that time of
+``trk_pwr_req`` falling, or the sequencer sets ``UP_TIMEOUT`` or
+``DOWN_TIMEOUT`` in ``PWR_ERR`` and goes to ``OFF``.
+
+An unplanned fall of ``trk_pwr_good`` closes the clamps through gates alone,
+within the 8.0 ns bound of the port budgets, and is latched at once, so a dip
+of any length is seen. The sequencer sets ``LOSS`` and runs the whole
+power-up again, partition reset included, once power-good returns. The
+switch must therefore lower ``trk_pwr_good`` at least 8.0 ns before VDD_TRK
+leaves its operating range, and keep it low until the rail has settled
+again.
+
+Weights are held in every power state. Estimates that arrive while the
+partitions are not up are dropped and counted in ``HDR_DROP_OFF``.
+
+Scan test
+---------
+
+The block has 19 scan chains, none of which crosses a clock or a supply. The
+top has two chains on ``clk``, split into a west and an east half of equal
+count, and one on ``pclk``. Each partition has four chains on ``clk``.
+Chain c of partition p (``u_part<p>``) is on ``scan_in[3 + 4p + c]`` and
+``scan_out[3 + 4p + c]``. The lengths come from the chain files of the two
+layouts (``build/pnr/organdy_trk/scan_chains.txt`` and
+``build/pnr/trk_part/scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+     - Ports
+     - Flops
+   * - top
+     - 0, west half
+     - clk
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,832
+   * - top
+     - 1, east half
+     - clk
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 1,833
+   * - top
+     - 2
+     - pclk
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 120
+   * - each partition
+     - 0 and 2
+     - clk
+     - ``scan_in[3 + 4p]``, ``scan_in[5 + 4p]`` and the same ``scan_out``
+     - 428 each
+   * - each partition
+     - 1 and 3
+     - clk
+     - ``scan_in[4 + 4p]``, ``scan_in[6 + 4p]`` and the same ``scan_out``
+     - 429 each
+
+The block holds 10,641 scan flops. The longest chain sets the load of one
+pattern at 1,833 shift cycles, 73.3 us at the tester's period. Every chain
+ends on a flop with a reset, and no chain ends on a synchronizer stage, so
+each ``scan_out`` bit has a known value after ``rst_n`` also in functional
+mode. Both stages of each synchronizer stand next to each other in their
+chain.
+
+Set up the tester as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - During the test
+   * - ``test_mode``
+     - high throughout, which opens every clock gate and every clamp,
+       bypasses every reset synchronizer, makes the partition reset follow
+       ``rst_n`` and holds ``trk_pwr_req`` high
+   * - VDD_TRK
+     - on, so the load switch must follow ``trk_pwr_req`` during the test
+   * - ``clk``, ``pclk``
+     - both from the tester at 40 ns (25 MHz)
+   * - ``scan_en``
+     - high to shift and low to capture, settled within 20 ns of the clock
+   * - ``scan_in``, other inputs
+     - changed between the clock edge and 20 ns after it
+   * - ``scan_out``, other outputs
+     - strobed in the second half of the period, since they settle within
+       19.7 ns (half the period less the 0.3 ns uncertainty)
+   * - ``rst_n``, ``presetn``
+     - moved only between shift sequences
+
+``scan_en`` is timed in the shift mode as an input on ``clk`` with half the
+period, 20 ns, as its budget. It is held at 0 in ``func`` and ``trk_off``,
+so keep it and ``test_mode`` low in functional operation. Its tree is built
+by location with fanout 8 and keeps each partition's pin on a leaf of its
+own. ``make report-scan-enable``
+gives the figures below on the layout of commit ``cb2bfb6``
+(``build/pnr/<level>/scan_enable_<corner>.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tree
+     - Corner
+     - Latency to the last pin (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - top
+     - 3,789 pins, 549 buffers, 6 levels
+     - slow
+     - 2.958 (``u_part3/scan_en``)
+     - 14.769
+     - 1.876
+   * - top
+     -
+     - fast
+     - 1.287
+     - 17.593
+     - 0.731
+   * - partition
+     - 1,714 pins, 247 buffers, 4 levels
+     - slow
+     - 1.112
+     - 17.912
+     - 0.813
+   * - partition
+     -
+     - fast
+     - 0.477
+     - 18.950
+     - 0.298
+
+``make sim-scan`` shifts a pattern through all 19 chains of the final
+netlists and checks it at ``scan_out``.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels into
+``build/views/organdy_trk`` and ``build/views/trk_part`` from their final
+layouts and the parasitics of their sign-off runs, so run it after sign-off.
+``make check-views`` then fails on any view that is missing or malformed.
+Each level's files are named after it (``organdy_trk.lef``,
+``organdy_trk_slow.lib`` and so on), with the corners ``slow``, ``typical``
+and ``fast`` and the modes ``func``, ``trk_off`` (top only) and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Take from ``build/views/organdy_trk``
+     - Notes
+   * - floorplanning
+     - ``organdy_trk.lef``
+     - the abstract of 4,200 x 2,100 um with every signal pin and the
+       TopMetal2 supply straps as pins. Every layer that the block uses, TopMetal2 included, is blocked
+       over the whole die, so route nothing over the block.
+   * - synthesis and timing
+     - ``organdy_trk_<corner>.lib``
+     - the timing model of ``func``, with the partitions inside and the
+       clock insertion delays as clock tree path arcs. It leaves out path
+       exceptions given with ``-through`` or ``-to``, so it can be tighter
+       than flat timing.
+   * - timing of ``trk_off`` and ``shift``, or flat
+     - ``organdy_trk.v``, ``organdy_trk_<corner>.spef``,
+       ``organdy_trk_<mode>.sdc``, and the partition's ``trk_part_<corner>.lib``
+     - the constraints are written flat and refer each port budget to the
+       register nearest the mean clock arrival (``-reference_pin``). The
+       parasitics are those of sign-off.
+   * - physical verification
+     - ``organdy_trk.gds``, ``organdy_trk.pg.v``
+     - the GDS holds the partitions and their SRAMs, so no other GDS of the
+       block is needed. The netlist with supply pins serves LVS.
+   * - power intent
+     - ``organdy_trk.upf``
+     - VDD, VDD_TRK and VSS, the switched domain of the four partitions with
+       its supply states, the clamps as isolation already in the netlist,
+       and no retention. The partition has its own ``trk_part.upf``.
+   * - simulation
+     - ``organdy_trk.v`` and ``build/views/trk_part/trk_part.v``
+     - the top's netlist instantiates ``trk_part`` by name, so read both. For
+       power-aware simulation take the ``.pg.v`` netlists with the UPF.
+
+The netlists leave out cells without signal pins, such as fillers.
