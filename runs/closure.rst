@@ -362,7 +362,13 @@ THREADS=8 SIGNOFF_FLAGS=--record`` built both levels from the RTL to filled
 GDS, ran a whole sign-off run of the partition and then of the top, the
 project's own checks and the views, in 57 minutes. ``runs/signoff.csv`` is
 that run's record. A ``--release`` run cannot record, so the release runs
-followed on the same build (the README gives their verdicts)::
+followed on the same build, each with its own ``--out``, and compared their
+figures with that record::
+
+    SIGNOFF PASS trk_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS organdy_trk: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The whole runs before them::
 
     SIGNOFF PASS trk_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF PASS organdy_trk: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
