@@ -46,7 +46,7 @@ PART_PLACED := $(PNR_DIR)/$(PART)/5_place.def
 TOP_PLACED := $(PNR_DIR)/$(TOP)/5_place.def
 PART_VIEWS := $(PNR_DIR)/$(PART)/$(PART).lef $(PNR_DIR)/$(PART)/$(PART)_slow.lib
 
-.PHONY: all synth-part synth-top cells taps lint bench place-part place-top check-placed check-floorplan \
+.PHONY: all synth-part synth-top cells taps lint bench place-part place-top check-placed check-floorplan check-floorplan-top \
   check-taps equiv-part equiv-placed equiv-top early early-part early-top ci signoff clean FORCE
 
 all: synth-part synth-top cells
@@ -167,9 +167,21 @@ check-floorplan: $(PNR_DIR)/$(PART)/place.done
 	  >/dev/null || { grep -E "^(FAIL|Error)" $(CHECK_DIR)/$(PART)_floorplan.log; exit 1; }
 	@grep -E "^(NOTE|[0-9]+ passed)" $(CHECK_DIR)/$(PART)_floorplan.log
 
+# Floorplan of the placed top: partitions, channel, port edges and supply taps
+TOP_FLOORPLAN_DEF ?= $(TOP_PLACED)
+check-floorplan-top: $(PNR_DIR)/$(TOP)/place.done
+	@echo "floorplan check: $(TOP)"
+	@mkdir -p $(CHECK_DIR)
+	@LEVEL=$(TOP) DEF=$(TOP_FLOORPLAN_DEF) PART_LEF=$(PNR_DIR)/$(PART)/$(PART).lef $(PNR_RUN) \
+	  -log $(CHECK_DIR)/$(TOP)_floorplan.log flow/check_floorplan.tcl \
+	  >/dev/null || { grep -E "^(FAIL|Error)" $(CHECK_DIR)/$(TOP)_floorplan.log; exit 1; }
+	@grep -E "^(NOTE|[0-9]+ passed)" $(CHECK_DIR)/$(TOP)_floorplan.log
+
 # Supply sources of the top's configuration against the taps of its layout
+TAPS_CONFIG ?= signoff/$(TOP).toml
+TAPS_DEF ?= $(TOP_PLACED)
 check-taps: $(PNR_DIR)/$(TOP)/place.done
-	python3 scripts/check_taps.py signoff/$(TOP).toml $(TOP_PLACED)
+	python3 scripts/check_taps.py $(TAPS_CONFIG) $(TAPS_DEF)
 
 # Equivalence of the partition's netlist with its RTL
 EQUIV_DIR ?= $(BUILD)/equiv/$(PART)

@@ -296,37 +296,58 @@ two tiles' clocks, so keep the tiles' ``clk`` balanced against each other.
 Supplies
 --------
 
-TopMetal2 is the kit's last layer, so the chip reaches the block's supplies
-at its edges. Every TopMetal2 strap of the block is horizontal, 8 um wide,
-runs from the west edge to the east edge and is a pin of its rail along its
-whole length. Your straps abut the block's at both edges, on TopMetal2 and
-at the same heights. The straps come in groups of VDD_TRK, VSS and VDD every
-78 um, in lanes that the partitions keep free of their own TopMetal2 fill,
-and their heights depend only on the outline (top's final DEF).
+Each of VDD, VDD_TRK and VSS enters the block at four taps on TopMetal2, the
+kit's last layer: two on the north edge and two on the south. The east and
+west edges carry no supply pin. Each tap is a pin that spans the margin
+between the core and the die's edge, from y = 2,067.66 um to the north edge
+at 2,100.00 um, or from the south edge at 0 to y = 30.24 um, and no metal of
+another rail lies between it and the edge on TopMetal2. Bring each rail to
+its four pins on TopMetal2 from outside the outline, over the pin's full
+width; the block holds nothing of yours within 5 um of a pin's sides.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Straps
-     - Centres, y (um)
-   * - VDD_TRK
-     - 26
-     - 99.95 + 78 k, k = 0 to 25, up to 2,049.95
-   * - VSS
-     - 26
-     - 112.95 + 78 k, k = 0 to 25, up to 2,062.95
+     - Centres, x (um), on both edges
+     - Width (um)
+     - Current a tap (mA)
+     - At 1.25 times (mA)
+     - Density at 1.25 times (mA/um)
    * - VDD
-     - 25
-     - 125.95 + 78 k, k = 0 to 24, up to 1,997.95
+     - 1,597.92 and 2,602.08, the spine's quarter points
+     - 10
+     - 3.46 to 3.86
+     - 4.82 at most
+     - 0.48
+   * - VDD_TRK
+     - 563.04 and 3,636.96, over the partitions' middles
+     - 12
+     - 4.16 to 4.18
+     - 5.23 at most
+     - 0.44
+   * - VSS
+     - 1,095.84 and 3,104.16, the partitions' inner edges
+     - 20
+     - 7.54 to 8.20
+     - 10.25 at most
+     - 0.51
 
-Feed every strap of every rail at both ends. The block's static drop was
-checked with each rail held at its nominal voltage at 1 um from the edge on
-both ends of each of its straps (``[power]`` sources of the top's sign-off
-configuration, written by ``scripts/supply_sources.py``, and held to the
-pins by ``scripts/check_taps.py``). Any drop in your grid comes on top of
-the block's budget. VDD_TRK comes from the load switch alone and must never
-be joined to VDD on the chip.
+The kit's DC limit for TopMetal2 is 16 mA/um of width, so the widest share
+uses 3% of it. A tap's current is the sign-off run's solution through the
+pin's inner end (``scripts/tap_currents.py``, part of ``make ir-figures``);
+the four taps of a rail share its current within 12%. Inside the block each
+tap is a stub of its rail from the rail's outermost TopMetal2 strap; the
+straps run east to west inside the core, in groups of VDD_TRK, VSS and VDD
+every 78 um, and the other rails' straps are opened around each stub.
+
+The block's static drop was solved with each rail held at its nominal
+voltage at one point on each of its four pins, 1 um inside the edge
+(``[power]`` sources of the top's sign-off configuration, written by
+``scripts/supply_sources.py`` and held to the pins by
+``scripts/check_taps.py``). Any drop in your grid up to the pins comes on top
+of the block's budget. VDD_TRK comes from the load switch alone and must
+never be joined to VDD on the chip.
 
 The rail currents below are means over the sustained tracking workload of
 the testbench (``test=workload``) at the typical corner. There each supply is

@@ -314,7 +314,7 @@ the DDC bank to the south.
    | u_part2   |                     | u_part3   |
    |  (SW, MX) |   sample registers  | (SE, R180)|
    +-----------+---------------------+-----------+
-    south: smp_*, clk, rst_n, scan pins at the spine's south end
+    south: smp_*, clk, rst_n, scan pins at the spine's south end; taps again
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -361,10 +361,35 @@ end and the samples enter at its south end. The transmit pins sit in the
 channel's mouths at positions fixed in ``flow/pins.tcl``.
 
 The top routes signals up to TopMetal1 and uses TopMetal2 for power only.
+Each supply is one mesh in the top's own TopMetal1 and TopMetal2, never
+joined only through a partition's metal. The TopMetal2 straps are
+horizontal, 8 um wide, in groups of VDD_TRK, VSS and VDD every 78 um that
+run in the partitions' lanes and end at the core. The south partitions'
+outer lane, where a whole group would reach below the core, carries a pair
+of VSS and VDD_TRK, so that both edges end in the same two rails as the
+north edge's last group, VDD_TRK and VSS.
+
 Each of VDD, VDD_TRK and VSS enters at four TopMetal2 taps, two on the north
-edge and two on the south. The VDD_TRK and VSS taps sit over the partitions,
-and the VDD taps at the spine's ends. Each supply is one mesh in the top's
-own TopMetal1 and TopMetal2, never joined only through a partition's metal.
+edge and two on the south, where the chip brings its supplies; the east and
+west edges abut the transmit path's neighbours. A tap is a stub of its rail
+from the rail's outermost strap to the die's edge, and its pin spans the
+margin between core and die. The other rails' straps across the stub's path,
+and their vias, are opened 5 um either side of it, so that the chip reaches
+the pin without crossing another rail's metal. Each rail enters where its
+current is drawn and returned:
+
+- VDD at the quarter points of the spine (x = 1,597.92 and 2,602.08 um),
+  whose always-on logic draws it;
+- VDD_TRK over the middle of each partition (x = 563.04 and 3,636.96 um);
+- VSS, which returns both, at the partitions' inner edges, between the two
+  (x = 1,095.84 and 3,104.16 um).
+
+A tap's width is sized for a quarter of its rail's current at 1.25 times the
+workload's power, at no more than 0.5 mA/um, a thirty-second of the kit's DC
+limit of 16 mA/um for TopMetal2, and 10 um at least: VDD 10 um (4.4 mA),
+VDD_TRK 12 um (5.2 mA), VSS 20 um (9.6 mA). The power grid script
+(``flow/organdy_trk/pdn.tcl``) finds the straps, the partitions and the
+edges by query and draws the taps after the grid.
 
 Static IR drop
 ~~~~~~~~~~~~~~

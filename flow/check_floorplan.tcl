@@ -215,7 +215,7 @@ proc check_partition {block} {
 # Check the top
 proc check_top {block} {
   global top_aspect top_aspect_tolerance top_part_halo top_channel_min top_max_signal_layer
-  global top_supply_layer top_tap_reach limits_dir
+  global top_supply_layer top_tap_clearance limits_dir
 
   set die [$block getDieArea]
   set core [$block getCoreArea]
@@ -325,38 +325,78 @@ proc check_top {block} {
     "[llength $mismatched] transmit bits leave at another height [lrange $mismatched 0 2]"
 
   # Check the four TopMetal2 taps of each rail, two north and two south
-  set reach [ord::microns_to_dbu $top_tap_reach]
-  foreach {net_name region} {VDD spine VDD_TRK partitions VSS partitions} {
+  # Each pin lies on the die's edge, over its region, with no other rail's metal on that layer
+  # between it and the edge: VDD over the spine, VDD_TRK over the partitions, VSS at a
+  # partition's inner edge.
+  set clearance [ord::microns_to_dbu $top_tap_clearance]
+  foreach {net_name region} {VDD spine VDD_TRK partitions VSS "partition edges"} {
     set bterm [$block findBTerm $net_name]
     set north 0
     set south 0
-    set misplaced 0
+    set misplaced {}
     set places {}
     if {$bterm ne "NULL"} {
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
           set x [expr {([$box xMin] + [$box xMax]) / 2}]
           set y [expr {([$box yMin] + [$box yMax]) / 2}]
-          lappend places [format "(%.2f, %.2f)" [um $x] [um $y]]
+          set place [format "(%.2f, %.2f)" [um $x] [um $y]]
+          lappend places $place
           if {[[$box getTechLayer] getName] ne $top_supply_layer} {
-            incr misplaced
+            lappend misplaced "$place on [[$box getTechLayer] getName]"
           }
-          if {$y >= [$die yMax] - $reach} {
+          if {[$box yMax] == [$die yMax]} {
             incr north
-          } elseif {$y <= [$die yMin] + $reach} {
+            set path [list [$box xMin] [$box yMin] [$box xMax] [$die yMax]]
+          } elseif {[$box yMin] == [$die yMin]} {
             incr south
+            set path [list [$box xMin] [$die yMin] [$box xMax] [$box yMax]]
           } else {
-            incr misplaced
+            lappend misplaced "$place off the north and south edges"
+            continue
           }
-          set over_spine [expr {$x > $spine_lx && $x < $spine_ux}]
-          if {($region eq "spine") != $over_spine} {
-            incr misplaced
+          switch $region {
+            spine {
+              set inside [expr {[$box xMin] >= $spine_lx && [$box xMax] <= $spine_ux}]
+            }
+            partitions {
+              set inside 0
+              foreach partition $partitions {
+                set part [$partition getBBox]
+                if {[$box xMin] >= [$part xMin] && [$box xMax] <= [$part xMax]} {
+                  set inside 1
+                }
+              }
+            }
+            default {
+              set inside [expr {[$box xMin] <= $spine_lx && [$box xMax] >= $spine_lx
+                || [$box xMin] <= $spine_ux && [$box xMax] >= $spine_ux}]
+            }
+          }
+          if {!$inside} {
+            lappend misplaced "$place not over the $region"
+          }
+          lassign $path x1 y1 x2 y2
+          foreach other {VDD VDD_TRK VSS} {
+            if {$other eq $net_name} {
+              continue
+            }
+            foreach swire [[$block findNet $other] getSWires] {
+              foreach sbox [$swire getWires] {
+                if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $top_supply_layer
+                    && [$sbox xMax] > $x1 - $clearance && [$sbox xMin] < $x2 + $clearance
+                    && [$sbox yMax] > $y1 && [$sbox yMin] < $y2} {
+                  lappend misplaced "$place behind $other"
+                }
+              }
+            }
           }
         }
       }
     }
-    rule "$net_name taps" [expr {$north == 2 && $south == 2 && $misplaced == 0}] \
-      "$north north and $south south on $top_supply_layer over the $region, at [join $places {, }]"
+    rule "$net_name taps" [expr {$north == 2 && $south == 2 && [llength $misplaced] == 0}] \
+      "$north north and $south south on $top_supply_layer over the $region, at [join $places {, }]\
+      [expr {[llength $misplaced] ? "faults: [join [lrange [lsort -unique $misplaced] 0 3] {; }]" : ""}]"
   }
 
   # Check that each clamp sits next to its partition pin

@@ -86,7 +86,6 @@ set top_aspect_tolerance 0.1
 set top_core_margin 30.24
 set top_part_halo 10.0
 set top_channel_min 160.0
-set top_tap_reach 80.0
 set top_channel_mouth 120.0
 
 # Routing layers
@@ -112,6 +111,15 @@ set tm2_width 8.0
 set tm2_spacing 5.0
 set part_tm2_lane 40.0
 set part_tm2_lane_offset 29.37
+
+# Supply taps of the top
+# Each rail enters at four TopMetal2 taps (Power domains in the requirements). A tap's width is
+# sized for a quarter of its rail's current at 1.25 times the workload's power, at no more than
+# 0.5 mA/um, 1/32 of the kit's DC limit for TopMetal2 (16 mA/um), with 10 um at least. At release
+# 1.0's power (VDD 16.8 mW, VDD_TRK 20.0 mW, VSS both) that is VDD 4.4 mA, VDD_TRK 5.2 mA and
+# VSS 9.6 mA a tap. The other rails keep 5 um from a stub, the straps' own spacing.
+set top_tap_width {VDD 10.0 VDD_TRK 12.0 VSS 20.0}
+set top_tap_clearance 5.0
 
 # Global routing adjustments
 # Metal2 is kept free for the cells' pin access, which halves detailed routing time.

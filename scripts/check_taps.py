@@ -11,6 +11,14 @@ PORT_LAYER = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\
 PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 
 
+def read_die(path):
+    """Die area of a DEF in um: x1, y1, x2, y2."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    return [int(value) / units for value in re.search(
+        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+
+
 def read_taps(path):
     """Rectangles in um of each net's pins, by layer."""
     text = open(path).read()

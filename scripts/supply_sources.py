@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Print sign-off supply sources at both ends of every edge-reaching supply pin of a DEF."""
+"""Print sign-off supply sources, one at the die's edge on each supply tap pin of a DEF."""
 
 import argparse
-import re
 import sys
 
-from check_taps import read_taps
+from check_taps import read_die, read_taps
 
 
 def main():
@@ -13,25 +12,30 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF of the top")
     parser.add_argument("--nets", default="VDD,VDD_TRK,VSS", help="supply nets, comma separated")
     parser.add_argument("--inset", type=float, default=1.0, help="distance of each point from the edge, um")
+    parser.add_argument("--taps", type=int, default=4, help="tap pins wanted on each net")
     args = parser.parse_args()
 
-    text = open(args.def_file).read()
-    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
-    die = [int(value) / units for value in re.search(
-        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    die = read_die(args.def_file)
     taps = read_taps(args.def_file)
 
-    # Take each pin shape that spans the die from west to east, and feed both its ends
+    # Feed each pin that meets the north or the south edge at its middle, just inside the edge
     print(f"# Written by scripts/supply_sources.py from {args.def_file}")
     for net in args.nets.split(","):
         points = []
         for name, layer, x1, y1, x2, y2 in taps:
-            if name == net and x1 <= die[0] and x2 >= die[2]:
-                y = round((y1 + y2) / 2, 3)
-                points.append(f'["{layer}", {die[0] + args.inset}, {y}]')
-                points.append(f'["{layer}", {die[2] - args.inset}, {y}]')
-        if not points:
-            print(f"supply sources: no pin of {net} spans the die", file=sys.stderr)
+            if name != net:
+                continue
+            x = round((x1 + x2) / 2, 3)
+            if y2 >= die[3]:
+                points.append(f'["{layer}", {x}, {round(die[3] - args.inset, 3)}]')
+            elif y1 <= die[1]:
+                points.append(f'["{layer}", {x}, {round(die[1] + args.inset, 3)}]')
+            else:
+                print(f"supply sources: the {net} pin ({x1}, {y1}) to ({x2}, {y2}) meets neither the north"
+                      " nor the south edge", file=sys.stderr)
+                return 1
+        if len(points) != args.taps:
+            print(f"supply sources: {len(points)} pins of {net}, {args.taps} wanted", file=sys.stderr)
             return 1
         print(f"sources.{net} = [" + ", ".join(points) + "]")
     return 0

@@ -110,12 +110,12 @@ from = ["trk_pwr_good"]
 reason = "the pin closes the clamps through gates alone and sets the power-loss latch at once, and the normalizer discards a result captured around a loss"
 
 # Supply taps
-# TopMetal2 is the kit's last layer, so the chip feeds the block at its edges:
-# every horizontal TopMetal2 strap reaches the east and west edges and is a
-# pin there. Each rail is fed at both ends of each of its straps, as the
-# chip's abutting straps feed it. The lists are written by
+# Each rail enters at four TopMetal2 taps, two on the north edge and two on
+# the south, where the chip brings its supplies. Each tap's pin spans the
+# margin from the core to the die's edge, and the chip's feed is a source at
+# its middle, 1 um inside the edge. The lists are written by
 # scripts/supply_sources.py from the top's placed DEF.
 [power]
-sources.VDD = [["TopMetal2", 1.0, 1997.95], ["TopMetal2", 4199.0, 1997.95], ["TopMetal2", 1.0, 1919.95], ["TopMetal2", 4199.0, 1919.95], ["TopMetal2", 1.0, 1841.95], ["TopMetal2", 4199.0, 1841.95], ["TopMetal2", 1.0, 1763.95], ["TopMetal2", 4199.0, 1763.95], ["TopMetal2", 1.0, 1685.95], ["TopMetal2", 4199.0, 1685.95], ["TopMetal2", 1.0, 1607.95], ["TopMetal2", 4199.0, 1607.95], ["TopMetal2", 1.0, 1529.95], ["TopMetal2", 4199.0, 1529.95], ["TopMetal2", 1.0, 1451.95], ["TopMetal2", 4199.0, 1451.95], ["TopMetal2", 1.0, 1373.95], ["TopMetal2", 4199.0, 1373.95], ["TopMetal2", 1.0, 1295.95], ["TopMetal2", 4199.0, 1295.95], ["TopMetal2", 1.0, 1217.95], ["TopMetal2", 4199.0, 1217.95], ["TopMetal2", 1.0, 1139.95], ["TopMetal2", 4199.0, 1139.95], ["TopMetal2", 1.0, 1061.95], ["TopMetal2", 4199.0, 1061.95], ["TopMetal2", 1.0, 983.95], ["TopMetal2", 4199.0, 983.95], ["TopMetal2", 1.0, 905.95], ["TopMetal2", 4199.0, 905.95], ["TopMetal2", 1.0, 827.95], ["TopMetal2", 4199.0, 827.95], ["TopMetal2", 1.0, 749.95], ["TopMetal2", 4199.0, 749.95], ["TopMetal2", 1.0, 671.95], ["TopMetal2", 4199.0, 671.95], ["TopMetal2", 1.0, 593.95], ["TopMetal2", 4199.0, 593.95], ["TopMetal2", 1.0, 515.95], ["TopMetal2", 4199.0, 515.95], ["TopMetal2", 1.0, 437.95], ["TopMetal2", 4199.0, 437.95], ["TopMetal2", 1.0, 359.95], ["TopMetal2", 4199.0, 359.95], ["TopMetal2", 1.0, 281.95], ["TopMetal2", 4199.0, 281.95], ["TopMetal2", 1.0, 203.95], ["TopMetal2", 4199.0, 203.95], ["TopMetal2", 1.0, 125.95], ["TopMetal2", 4199.0, 125.95]]
-sources.VDD_TRK = [["TopMetal2", 1.0, 2049.95], ["TopMetal2", 4199.0, 2049.95], ["TopMetal2", 1.0, 1971.95], ["TopMetal2", 4199.0, 1971.95], ["TopMetal2", 1.0, 1893.95], ["TopMetal2", 4199.0, 1893.95], ["TopMetal2", 1.0, 1815.95], ["TopMetal2", 4199.0, 1815.95], ["TopMetal2", 1.0, 1737.95], ["TopMetal2", 4199.0, 1737.95], ["TopMetal2", 1.0, 1659.95], ["TopMetal2", 4199.0, 1659.95], ["TopMetal2", 1.0, 1581.95], ["TopMetal2", 4199.0, 1581.95], ["TopMetal2", 1.0, 1503.95], ["TopMetal2", 4199.0, 1503.95], ["TopMetal2", 1.0, 1425.95], ["TopMetal2", 4199.0, 1425.95], ["TopMetal2", 1.0, 1347.95], ["TopMetal2", 4199.0, 1347.95], ["TopMetal2", 1.0, 1269.95], ["TopMetal2", 4199.0, 1269.95], ["TopMetal2", 1.0, 1191.95], ["TopMetal2", 4199.0, 1191.95], ["TopMetal2", 1.0, 1113.95], ["TopMetal2", 4199.0, 1113.95], ["TopMetal2", 1.0, 1035.95], ["TopMetal2", 4199.0, 1035.95], ["TopMetal2", 1.0, 957.95], ["TopMetal2", 4199.0, 957.95], ["TopMetal2", 1.0, 879.95], ["TopMetal2", 4199.0, 879.95], ["TopMetal2", 1.0, 801.95], ["TopMetal2", 4199.0, 801.95], ["TopMetal2", 1.0, 723.95], ["TopMetal2", 4199.0, 723.95], ["TopMetal2", 1.0, 645.95], ["TopMetal2", 4199.0, 645.95], ["TopMetal2", 1.0, 567.95], ["TopMetal2", 4199.0, 567.95], ["TopMetal2", 1.0, 489.95], ["TopMetal2", 4199.0, 489.95], ["TopMetal2", 1.0, 411.95], ["TopMetal2", 4199.0, 411.95], ["TopMetal2", 1.0, 333.95], ["TopMetal2", 4199.0, 333.95], ["TopMetal2", 1.0, 255.95], ["TopMetal2", 4199.0, 255.95], ["TopMetal2", 1.0, 177.95], ["TopMetal2", 4199.0, 177.95], ["TopMetal2", 1.0, 99.95], ["TopMetal2", 4199.0, 99.95]]
-sources.VSS = [["TopMetal2", 1.0, 2062.95], ["TopMetal2", 4199.0, 2062.95], ["TopMetal2", 1.0, 1984.95], ["TopMetal2", 4199.0, 1984.95], ["TopMetal2", 1.0, 1906.95], ["TopMetal2", 4199.0, 1906.95], ["TopMetal2", 1.0, 1828.95], ["TopMetal2", 4199.0, 1828.95], ["TopMetal2", 1.0, 1750.95], ["TopMetal2", 4199.0, 1750.95], ["TopMetal2", 1.0, 1672.95], ["TopMetal2", 4199.0, 1672.95], ["TopMetal2", 1.0, 1594.95], ["TopMetal2", 4199.0, 1594.95], ["TopMetal2", 1.0, 1516.95], ["TopMetal2", 4199.0, 1516.95], ["TopMetal2", 1.0, 1438.95], ["TopMetal2", 4199.0, 1438.95], ["TopMetal2", 1.0, 1360.95], ["TopMetal2", 4199.0, 1360.95], ["TopMetal2", 1.0, 1282.95], ["TopMetal2", 4199.0, 1282.95], ["TopMetal2", 1.0, 1204.95], ["TopMetal2", 4199.0, 1204.95], ["TopMetal2", 1.0, 1126.95], ["TopMetal2", 4199.0, 1126.95], ["TopMetal2", 1.0, 1048.95], ["TopMetal2", 4199.0, 1048.95], ["TopMetal2", 1.0, 970.95], ["TopMetal2", 4199.0, 970.95], ["TopMetal2", 1.0, 892.95], ["TopMetal2", 4199.0, 892.95], ["TopMetal2", 1.0, 814.95], ["TopMetal2", 4199.0, 814.95], ["TopMetal2", 1.0, 736.95], ["TopMetal2", 4199.0, 736.95], ["TopMetal2", 1.0, 658.95], ["TopMetal2", 4199.0, 658.95], ["TopMetal2", 1.0, 580.95], ["TopMetal2", 4199.0, 580.95], ["TopMetal2", 1.0, 502.95], ["TopMetal2", 4199.0, 502.95], ["TopMetal2", 1.0, 424.95], ["TopMetal2", 4199.0, 424.95], ["TopMetal2", 1.0, 346.95], ["TopMetal2", 4199.0, 346.95], ["TopMetal2", 1.0, 268.95], ["TopMetal2", 4199.0, 268.95], ["TopMetal2", 1.0, 190.95], ["TopMetal2", 4199.0, 190.95], ["TopMetal2", 1.0, 112.95], ["TopMetal2", 4199.0, 112.95]]
+sources.VDD = [["TopMetal2", 1597.92, 2099.0], ["TopMetal2", 2602.08, 2099.0], ["TopMetal2", 1597.92, 1.0], ["TopMetal2", 2602.08, 1.0]]
+sources.VDD_TRK = [["TopMetal2", 563.04, 2099.0], ["TopMetal2", 3636.96, 2099.0], ["TopMetal2", 563.04, 1.0], ["TopMetal2", 3636.96, 1.0]]
+sources.VSS = [["TopMetal2", 1095.84, 2099.0], ["TopMetal2", 3104.16, 2099.0], ["TopMetal2", 1095.84, 1.0], ["TopMetal2", 3104.16, 1.0]]

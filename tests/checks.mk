@@ -55,7 +55,7 @@ endef
 
 own-checks:
 	@status=0; \
-	for target in check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew; do \
+	for target in check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew check-taps check-floorplan-top; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "--- $$target: FAILED"; }; \
 	done; \
@@ -228,9 +228,15 @@ $(BAD_DIR)/views/$(TOP)/$(TOP).lef: FORCE
 	@awk '/^  PIN VDD$$/ { skip = 1 } !skip { print } /^  END VDD$$/ { skip = 0 }' $(VIEWS_DIR)/$(TOP)/$(TOP).lef >$@
 endif
 
+# Top's configuration with one more VDD source, at a strap end on the west edge of release 1.0
+$(BAD_DIR)/edge_fed.toml: FORCE
+	@mkdir -p $(@D)
+	@sed 's/^sources\.VDD = \[/sources.VDD = [["TopMetal2", 1.0, 1997.95], /' signoff/$(TOP).toml >$@
+	@grep -q '^sources.VDD = \[\["TopMetal2", 1.0, 1997.95\], ' $@ || { echo "no VDD sources in signoff/$(TOP).toml"; exit 1; }
+
 own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR)/chain_broken.v \
   $(BAD_DIR)/half_period/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef \
-  $(BAD_DIR)/views/$(TOP)/$(TOP).lef
+  $(BAD_DIR)/views/$(TOP)/$(TOP).lef $(BAD_DIR)/edge_fed.toml
 	@status=0; \
 	expect_failure() { \
 	  name=$$1; shift; \
@@ -252,6 +258,8 @@ own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR
 	expect_failure "clock skew, one leaf clock net loaded" check-skew CHECK_PART_SPEF=$(BAD_DIR)/clock_loaded.spef \
 	  OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "views check, top abstract without its VDD pin" check-views VIEWS_DIR=$(BAD_DIR)/views; \
+	expect_failure "tap check, a VDD source at a strap end of release 1.0" check-taps \
+	  TAPS_CONFIG=$(BAD_DIR)/edge_fed.toml; \
 	if [ $$status = 0 ]; then echo "own bad inputs PASS: every check failed on its bad input"; \
 	else echo "own bad inputs FAIL"; fi; \
 	exit $$status
