@@ -185,8 +185,14 @@ are equivalent, for the reasons below (mutant numbers of the run).
      - ``trk_sram_256x32.sv:16``, the read enable stuck at 1
      - The read data during a write is never used: ``old_block`` samples
        only at steps 2 to 5, and the step-5 write lands on the same edge.
-       Only in test mode does ``old_block`` load every cycle. The kit's
-       model allows a read and a write together.
+       Only in test mode does ``old_block`` load every cycle. A read enable
+       held high in a write is a use that the kit states: the datasheet of
+       ``RM_IHPSG13_1P_256x32_c2_bm_bist`` lists ``A_MEN``, ``A_REN`` and
+       ``A_WEN`` all at 1 as Write-Through (section Operation Tables), with
+       ``A_DOUT`` giving the word written (section Timing Diagrams), and the
+       kit's behavioural model of the single-port macros writes the word
+       and returns it. No protocol assertion applies; the mutant changes
+       only ``A_DOUT`` after a write, which the design does not read.
    * - ``organdy_trk``
      - the two survivors of each draw recorded in ``route_top``
      - unchanged, shown equivalent there
