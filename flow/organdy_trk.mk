@@ -5,7 +5,7 @@ TOP_FINAL_DEF := $(TOP_PNR)/final.def
 TOP_STREAM := $(TOP_PNR)/streamed.gds
 TOP_GDS := $(TOP_PNR)/final.gds
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
-TOP_ROUTE_SCRIPTS := flow/settings.tcl flow/scan_enable.tcl $(addprefix flow/$(TOP)/,run_route.tcl cts.tcl route.tcl finish.tcl) \
+TOP_ROUTE_SCRIPTS := flow/settings.tcl flow/scan_enable.tcl $(addprefix flow/$(TOP)/,run_route.tcl cts.tcl route.tcl eco.tcl finish.tcl) \
   $(addprefix constraints/$(TOP)/,func.sdc flow.sdc apb_crossing.sdc)
 TOP_PICTURE := doc/images/$(TOP)_routed.png
 PART_FINAL_DIR := $(PNR_DIR)/$(PART)
@@ -64,7 +64,14 @@ $(TOP_PICTURE): $(TOP_FINAL_DEF) flow/picture.tcl
 	  openroad -no_init -no_splash -exit flow/picture.tcl >$(TOP_PNR)/picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_PNR)/picture.log; exit 1; }
 
-picture-top: $(TOP_PICTURE)
+# Picture of the top's supply grid and its twelve taps, which stand out at the north and south edges
+TOP_SUPPLY_PICTURE := doc/images/$(TOP)_supply.png
+$(TOP_SUPPLY_PICTURE): $(TOP_FINAL_DEF) flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$< PART_LEF=$(PART_FINAL_DIR)/$(PART).lef IMAGE=$@ WIDTH=800 GRID=1 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl >$(TOP_PNR)/picture_supply.log 2>&1 \
+	  || { tail -n 20 $(TOP_PNR)/picture_supply.log; exit 1; }
+
+picture-top: $(TOP_PICTURE) $(TOP_SUPPLY_PICTURE)
 
 # Scan enable tree of both levels, with its latency and slack in shift mode at each corner
 report-scan-enable: $(PART_FINAL_DEF) $(TOP_FINAL_DEF)

@@ -19,6 +19,7 @@ proc save_stage {name} {
 set cts_setup_margin 0.1
 set route_setup_margin 0.0
 set hold_margin 0.05
+set eco_hold_margin 0.05
 
 # Find the partition's views, the slow one standing in for a missing fast one
 set part_dir $::env(PART_DIR)
@@ -61,5 +62,8 @@ save_stage 6_cts
 
 source [file join $flow_dir route.tcl]
 save_stage 7_route
+
+source [file join $flow_dir eco.tcl]
+save_stage 8_eco
 
 source [file join $flow_dir finish.tcl]
