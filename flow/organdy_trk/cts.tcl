@@ -1,16 +1,5 @@
 # Top clock trees
 
-# Open the channel's arms for the clock tree
-# Placement keeps logic out of the channel's arms (place.tcl), but the clock reaches the port
-# registers at the channel's mouths along them. With the arms closed the tree builder found no
-# place for a repeater over some 950 um, and on the placement of release 1.1 it answered with a
-# longer trunk, buffers in series ahead of every sink: a mean arrival of 2.68 ns at the slow
-# corner against 1.96 ns. The blockages served placement alone, so they end here; the tree and
-# repair may then put their few buffers in the arms.
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
-
 # Build the trees of clk and pclk
 # The kit's fanout limit of 8 binds clock nets too, so no leaf drives more than eight sinks.
 # The partitions' clock pins are balanced by the insertion delay that their timing view gives,
