@@ -9,9 +9,10 @@ VDD_TRK, which an off-chip load switch provides under the block's control.
 Every port is registered inside the block.
 
 Figures that depend on the layout come from the clean build and sign-off
-run of commit ``cb2bfb6`` (``make signoff``, recorded in ``runs/signoff.csv``
-and in the closure record of ``runs/``), and each names the report that gave
-it.
+run of commit ``8978ec7``, release 1.1 (``make signoff``, recorded in
+``runs/signoff.csv`` and in the record ``release_1_1`` of ``runs/``), and each
+names the report that gave it. Release 1.1 changed the block's supply entry
+and, through it, the top's clock tree; the partitions are unchanged.
 
 Pins
 ----
@@ -132,28 +133,28 @@ derates.
      - Earliest to latest (ns)
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 1.961
-     - 1.599 to 2.010
+     - 2.682
+     - 2.230 to 2.772
    * - ``clk``
      - typical, 1.20 V, 25 C
-     - 1.252
+     - 1.726
      - not reported
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 0.846
-     - 0.705 to 0.903
+     - 1.179
+     - 0.994 to 1.214
    * - ``pclk``
      - slow
-     - 0.787
-     - 0.674 to 0.783
+     - 0.832
+     - 0.719 to 0.873
    * - ``pclk``
      - typical
-     - 0.514
+     - 0.528
      - not reported
    * - ``pclk``
      - fast
-     - 0.357
-     - 0.304 to 0.377
+     - 0.355
+     - 0.321 to 0.377
 
 The means come from the clocks check of the top's sign-off run. The spreads
 come from the ``report_clock_latency`` output at the end of the route log of
@@ -161,8 +162,16 @@ the top (``build/pnr/organdy_trk/route.log``, slow and fast only), over the
 top's own registers. Sign-off scales wire capacitance
 by 1.12 at the slow corner and the router's extraction does not, so the two
 sources differ by a few picoseconds. The same clocks check puts every
-register behind a port within 0.085 ns of the ``clk`` mean and within
+register behind a port within 0.110 ns of the ``clk`` mean and within
 0.015 ns of the ``pclk`` mean in ``func`` at the slow corner.
+
+The ``clk`` means of release 1.1 stand 0.72 ns (slow) above those of release
+1.0 (1.961, 1.252 and 0.846 ns). After the top was placed again with its new
+power grid, the tree builder put a trunk of buffers in series ahead of every
+register, since placement keeps the channel's arms, along which the clock
+reaches the transmit path's port registers, free of cells. The port budgets
+still count from the mean, so only your tree's insertion changes; a shorter
+tree is open (record ``release_1_1``).
 
 Balance your tree so that the registers at the far end of each port see
 ``clk`` at the same moment as the block's mean, that is, so that your tree
@@ -317,8 +326,8 @@ width; the block holds nothing of yours within 5 um of a pin's sides.
    * - VDD
      - 1,597.92 and 2,602.08, the spine's quarter points
      - 10
-     - 3.46 to 3.86
-     - 4.82 at most
+     - 3.47 to 3.87
+     - 4.83 at most
      - 0.48
    * - VDD_TRK
      - 563.04 and 3,636.96, over the partitions' middles
@@ -329,8 +338,8 @@ width; the block holds nothing of yours within 5 um of a pin's sides.
    * - VSS
      - 1,095.84 and 3,104.16, the partitions' inner edges
      - 20
-     - 7.54 to 8.20
-     - 10.25 at most
+     - 7.55 to 8.21
+     - 10.26 at most
      - 0.51
 
 The kit's DC limit for TopMetal2 is 16 mA/um of width, so the widest share
@@ -363,9 +372,9 @@ the testbench (``test=workload``) at the typical corner. There each supply is
      - Source
    * - VDD
      - the top's always-on logic
-     - 16.84 mW
-     - 14.0 mA
-     - the top's sign-off run: 36.87 mW in all, less the partitions' 20.03 mW
+     - 17.55 mW
+     - 14.6 mA
+     - the top's sign-off run: 37.58 mW in all, less the partitions' 20.03 mW
    * - VDD_TRK
      - the four partitions
      - 20.03 mW
@@ -374,8 +383,8 @@ the testbench (``test=workload``) at the typical corner. There each supply is
        2.52 mW of it)
    * - VSS
      - both rails' return
-     - 36.87 mW
-     - 30.7 mA
+     - 37.58 mW
+     - 31.3 mA
      - the sum of VDD and VDD_TRK
 
 The static drop of each rail at this workload and at 1.25 times it is
@@ -580,7 +589,7 @@ period, 20 ns, as its budget. It is held at 0 in ``func`` and ``trk_off``,
 so keep it and ``test_mode`` low in functional operation. Its tree is built
 by location with fanout 8 and keeps each partition's pin on a leaf of its
 own. ``make report-scan-enable``
-gives the figures below on the layout of commit ``cb2bfb6``
+gives the figures below on the layout of commit ``8978ec7``
 (``build/pnr/<level>/scan_enable_<corner>.log``).
 
 .. list-table::
@@ -595,15 +604,15 @@ gives the figures below on the layout of commit ``cb2bfb6``
    * - top
      - 3,789 pins, 549 buffers, 6 levels
      - slow
-     - 2.958 (``u_part3/scan_en``)
-     - 14.769
-     - 1.876
+     - 2.908 (``u_part3/scan_en``)
+     - 14.796
+     - 1.781
    * - top
      -
      - fast
-     - 1.287
-     - 17.593
-     - 0.731
+     - 1.262
+     - 17.607
+     - 0.682
    * - partition
      - 1,714 pins, 247 buffers, 4 levels
      - slow

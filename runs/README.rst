@@ -190,7 +190,27 @@ that of the cells and macros, in um^2.
      - 0
      - 0
      - 434,008
+   * - `release_1_1 <release_1_1.rst>`_
+     - ``trk_part``
+     - clean build and sign-off of commit ``8978ec7`` (layout unchanged)
+     - +1.089
+     - 0.0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 292,846
+   * - `release_1_1 <release_1_1.rst>`_
+     - ``organdy_trk``
+     - clean build and sign-off of commit ``8978ec7``, four taps a rail and
+       the hold ECO
+     - +0.934
+     - 0.0
+     - +0.062 (fast, shift)
+     - 0
+     - 0
+     - 440,583
 
-The records `ir <ir.rst>`_ and `power_cycle <power_cycle.rst>`_ give the
-static drop of both rails and the clamp and power-cycle results of that
-build.
+The record `ir <ir.rst>`_ gives the static drop of every rail at both levels
+for the edge feed of release 1.0 and the taps of release 1.1, and
+`power_cycle <power_cycle.rst>`_ the clamp and power-cycle results of the
+release 1.0 build.

@@ -1,14 +1,21 @@
 ir: static drop of both rails at both levels
 =============================================
 
-The figures come from the voltage files of the clean sign-off runs of
-commit ``cb2bfb6`` (``build/signoff/trk_part/ir`` and
+Release 1.1 feeds each rail of the top at its four TopMetal2 taps, two on
+the north edge and two on the south (specification, Power domains). Release
+1.0 fed each rail at both ends of each of its TopMetal2 straps on the east
+and west edges, 52 points a rail, which the chip does not provide. This
+record gives both.
+
+The release 1.1 figures come from the voltage files of the clean sign-off
+runs of commit ``8978ec7`` (``build/signoff/trk_part/ir`` and
 ``build/signoff/organdy_trk/ir``), read by ``make ir-figures``
-(``scripts/ir_figures.py``). Sign-off solves each supply net statically at
-the typical corner (1.20 V), with each cell's power from the workload run
-(``test=workload``) and the resistances of the kit's layers. The partition
-is fed at its TopMetal1 supply pins, and the top at both ends of each of its
-TopMetal2 straps, where the chip's straps abut.
+(``scripts/ir_figures.py``). The release 1.0 figures are those recorded
+from the clean runs of commit ``cb2bfb6``. Sign-off solves each supply net
+statically at the typical corner (1.20 V), with each cell's power from the
+workload run (``test=workload``) and the resistances of the kit's layers.
+The partition is fed at its TopMetal1 supply pins, the same in both
+releases, and its layout did not change, so its figures stand for both.
 
 A static drop is the product of current and resistance, so it scales
 linearly with the current (*IR Drop, Intuitively*, section The Governing
@@ -20,60 +27,234 @@ second run.
 
    * - Level
      - Rail
+     - Feed
      - Worst drop (mV)
      - Worst drop (%)
      - At 1.25 times the power (mV)
      - Where
    * - ``trk_part``
      - VDD_TRK
+     - its TopMetal1 pins
      - 0.283
      - 0.024
      - 0.354
      - filler cell row at (208.80, 661.50) in the partition
    * - ``trk_part``
      - VSS
+     - its TopMetal1 pins
      - 0.293
      - 0.024
      - 0.366
      - port buffer ``input2494`` at (1,054.60, 680.61), by the east ports
    * - ``organdy_trk``
      - VDD
+     - 1.0, strap ends
      - 2.272
      - 0.189
      - 2.840
-     - cell row at (2,807.52, 1,009.26), in the spine's east half beside the channel
+     - cell row at (2,807.52, 1,009.26), in the spine's east half beside the
+       channel
+   * - ``organdy_trk``
+     - VDD
+     - 1.1, four taps
+     - 4.485
+     - 0.374
+     - 5.606
+     - repair buffer ``rebuffer556`` at (71.00, 1,031.49), the channel's
+       west mouth
    * - ``organdy_trk``
      - VDD_TRK
+     - 1.0, strap ends
      - 0.156
      - 0.013
      - 0.195
      - the supply pins of ``u_part3``
    * - ``organdy_trk``
+     - VDD_TRK
+     - 1.1, four taps
+     - 0.560
+     - 0.047
+     - 0.700
+     - the supply pins of ``u_part1``
+   * - ``organdy_trk``
      - VSS
+     - 1.0, strap ends
      - 2.172
      - 0.181
      - 2.715
      - cell row at (85.92, 1,020.60), the channel's west mouth
+   * - ``organdy_trk``
+     - VSS
+     - 1.1, four taps
+     - 4.164
+     - 0.347
+     - 5.205
+     - filler cell ``FILLER_263_0`` at (32.16, 1,028.16), the channel's
+       west mouth
    * - both levels
      - VDD_TRK
+     - 1.0, strap ends
      - 0.439
      - 0.037
      - 0.549
      - the partition's drop on top of the top's at its pins
    * - both levels
+     - VDD_TRK
+     - 1.1, four taps
+     - 0.843
+     - 0.070
+     - 1.054
+     - the same
+   * - both levels
      - VSS
+     - 1.0, strap ends
      - 2.465
      - 0.205
      - 3.081
      - the same, for the ground
+   * - both levels
+     - VSS
+     - 1.1, four taps
+     - 4.457
+     - 0.371
+     - 5.571
+     - the same
+   * - both levels
+     - VDD
+     - 1.1, four taps
+     - 4.485
+     - 0.374
+     - 5.606
+     - the top's alone: VDD does not enter the partitions
 
 The specification allows 24 mV (2% of 1.20 V) for both levels together, and
-each level's limit is 0.8%. The worst sum, VSS at 1.25 times the power, is
-3.1 mV. The top's VDD carries no partition current, so its drop is the top's
-alone. The always-on logic in the spine sees the largest VDD drop, since it lies
-about 1,400 um or more from the edge feeds along the TopMetal2 straps.
-The largest VSS drop is at the channel's west mouth, whose port buffers lie
-between partitions, away from any TopMetal1 strap of the spine.
+each level's limit is 0.8% (9.6 mV). With the four taps the worst sum is
+5.6 mV, VDD at 1.25 times the power, and the worst level's drop is VDD at
+the top, 0.47% at 1.25 times the power. Every rail passes both limits, so no
+local repair was made.
+
+The feed moved the worst point, not the kind of place. Both releases see
+their worst VDD and VSS drop in the channel between the partition rows,
+where the transmit pass-through's port buffers draw current at the far ends
+of the channel, away from the spine's dense TopMetal1 straps: such a
+cluster far from the feed carries the highest risk (*IR Drop, Intuitively*,
+section Qualitative Floorplan Analysis). With the taps, the nearest feed lies about 1,000 um
+north or south of the west mouth and 1,000 to 1,500 um east of it, and the
+TopMetal2 straps that run along the channel carry that current, so the drop
+there doubled against the east and west edge feeds of release 1.0, which
+lay beside the mouths. VDD_TRK rose from 0.16 to 0.56 mV at the top, since each
+partition now draws its current from one tap and the straps of its lanes,
+not from 52 points.
+
+Current through each tap
+------------------------
+
+``scripts/tap_currents.py`` (part of ``make ir-figures``) sums the current
+that the sign-off solution puts through each tap's pin, on the TopMetal2
+wires that cross the pin's inner end, and holds the density at 1.25 times
+the power to the kit's DC limit for TopMetal2 from its technology LEF
+(16 mA per um of width).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Centre x (um)
+     - Width (um)
+     - Current (mA)
+     - At 1.25 times (mA)
+     - mA/um at 1.25 times
+   * - VDD
+     - north
+     - 1,597.92
+     - 10
+     - 3.69
+     - 4.61
+     - 0.46
+   * - VDD
+     - north
+     - 2,602.08
+     - 10
+     - 3.87
+     - 4.83
+     - 0.48
+   * - VDD
+     - south
+     - 1,597.92
+     - 10
+     - 3.47
+     - 4.34
+     - 0.43
+   * - VDD
+     - south
+     - 2,602.08
+     - 10
+     - 3.60
+     - 4.50
+     - 0.45
+   * - VDD_TRK
+     - north
+     - 563.04
+     - 12
+     - 4.17
+     - 5.21
+     - 0.43
+   * - VDD_TRK
+     - north
+     - 3,636.96
+     - 12
+     - 4.16
+     - 5.20
+     - 0.43
+   * - VDD_TRK
+     - south
+     - 563.04
+     - 12
+     - 4.18
+     - 5.23
+     - 0.44
+   * - VDD_TRK
+     - south
+     - 3,636.96
+     - 12
+     - 4.18
+     - 5.23
+     - 0.44
+   * - VSS
+     - north
+     - 1,095.84
+     - 20
+     - 7.78
+     - 9.72
+     - 0.49
+   * - VSS
+     - north
+     - 3,104.16
+     - 20
+     - 8.21
+     - 10.26
+     - 0.51
+   * - VSS
+     - south
+     - 1,095.84
+     - 20
+     - 7.55
+     - 9.44
+     - 0.47
+   * - VSS
+     - south
+     - 3,104.16
+     - 20
+     - 7.79
+     - 9.73
+     - 0.49
+
+The four taps of each rail carry 14.62 mA (VDD), 16.69 mA (VDD_TRK) and
+31.32 mA (VSS) in all, the rails' currents at the workload.
+
+The taps of a rail share its current within 12%, and the densest tap uses
+3% of the kit's limit.
 
 The maps below show the worst drop in each 10 um bin of the top, from dark
 blue at none to red at the rail's worst. Grey bins hold no cell. The VDD_TRK
@@ -93,7 +274,6 @@ partition's pins. ``make ir-figures`` draws them.
    :width: 420
    :alt: static drop of VSS at the top, with the partitions
 
-No local repair was needed: every rail stands under a quarter of its limit.
 The analysis is static. Dynamic drop, the partitions' inrush when the load
 switch closes, and the chip's own grid up to the block's edges were not
 analysed.

@@ -1,9 +1,13 @@
 power_cycle: clamp check and four-state power cycles on the release netlist
 ============================================================================
 
-Both checks ran in ``make own-checks`` of the clean build of commit
-``cb2bfb6``, on the final netlists of that build
-(``build/pnr/organdy_trk/final.v`` and ``build/pnr/trk_part/final.v``).
+Both checks ran in ``make own-checks`` of the clean builds of commits
+``cb2bfb6`` (release 1.0) and ``8978ec7`` (release 1.1), on the final
+netlists of each build (``build/pnr/organdy_trk/final.v`` and
+``build/pnr/trk_part/final.v``). The lines below are from release 1.1. Its
+simulation log is identical to that of release 1.0 line for line, and its
+clamp check differs only in the top's instance count (285,853 in release
+1.0).
 
 Clamp check
 -----------
@@ -13,7 +17,7 @@ instances in the top's netlist and requires that it reaches the always-on
 logic through exactly one clamp cell, whose other input is the sequencer's
 open signal::
 
-    clamp check: 285853 instances in organdy_trk
+    clamp check: 285686 instances in organdy_trk
     clamp check: 916 partition output bits, 916 clamped, 916 clamp cells, enable from u_pwrseq.u_open_test_gate
     clamp check PASS
 
