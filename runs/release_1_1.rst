@@ -213,7 +213,12 @@ The whole runs before them::
     views check PASS: 27 files
 
 The last two own-check lines are the tap check and the top's floorplan
-check. ``lock`` reads as not applicable because the clone stands apart from
+check. ``make own-bad-inputs`` ran on the same build afterwards, its nine
+checks each on a bad input, the tap check's new one included::
+
+    --- tap check, a VDD source at a strap end of release 1.0: failed on its bad input, as it should
+    own bad inputs PASS: every check failed on its bad input
+ ``lock`` reads as not applicable because the clone stands apart from
 the locked files; in the working copy the lock check passes.
 
 .. list-table::
