@@ -5,7 +5,7 @@ TOP_FINAL_DEF := $(TOP_PNR)/final.def
 TOP_STREAM := $(TOP_PNR)/streamed.gds
 TOP_GDS := $(TOP_PNR)/final.gds
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
-TOP_ROUTE_SCRIPTS := flow/settings.tcl flow/scan_enable.tcl $(addprefix flow/$(TOP)/,run_route.tcl cts.tcl route.tcl eco.tcl finish.tcl) \
+TOP_ROUTE_SCRIPTS := flow/settings.tcl flow/scan_enable.tcl $(addprefix flow/$(TOP)/,run_route.tcl trunk.tcl cts.tcl route.tcl clock_eco.tcl eco.tcl finish.tcl) \
   $(addprefix constraints/$(TOP)/,func.sdc flow.sdc apb_crossing.sdc)
 TOP_PICTURE := doc/images/$(TOP)_routed.png
 PART_FINAL_DIR := $(PNR_DIR)/$(PART)

@@ -13,11 +13,15 @@ if {[info exists ::env(PART_LEF)]} {
 }
 read_def $::env(DEF)
 
-# Draw cells, macros and pins, or with GRID=1 the supply grid alone
+# Draw cells, macros and pins, with GRID=1 the supply grid alone, or with CLOCK=1 the clock nets
+# alone
 # Cells narrower than about two pixels are left out of the picture, so a large block needs WIDTH.
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}]
 if {[info exists ::env(GRID)] && $::env(GRID)} {
   save_image -width $width -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(IMAGE)
+} elseif {[info exists ::env(CLOCK)] && $::env(CLOCK)} {
+  save_image -width $width -display_option {Nets/Signal false} -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $::env(IMAGE)
 } else {
   save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
 }

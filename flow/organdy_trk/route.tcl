@@ -4,7 +4,7 @@
 foreach {layer adjustment} $top_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal $top_signal_layers -clock $top_signal_layers
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
 # Put an antenna diode beside each partition input and beside each gate that a partition drives
 # The partition's abstract has no antenna values, so wires across its edge could break the rule

@@ -63,7 +63,10 @@ save_stage 6_cts
 source [file join $flow_dir route.tcl]
 save_stage 7_route
 
+source [file join $flow_dir clock_eco.tcl]
+save_stage 8_clock
+
 source [file join $flow_dir eco.tcl]
-save_stage 8_eco
+save_stage 9_eco
 
 source [file join $flow_dir finish.tcl]
