@@ -12,7 +12,7 @@ PART_FINAL_DIR := $(PNR_DIR)/$(PART)
 PART_FINAL_GDS := $(PART_FINAL_DIR)/final.gds
 PYTHON_EXE ?= python3
 
-.PHONY: route-top gds-top signoff-top signoff-top-quick picture-top report-scan-enable ir-figures
+.PHONY: route-top gds-top signoff-top signoff-top-quick picture-top report-scan-enable ir-figures clock-power
 
 # Clock trees, routing and finish, on six threads
 $(TOP_PNR)/route_inputs.sha256: FORCE $(PART_VIEWS_DONE)
@@ -71,7 +71,14 @@ $(TOP_SUPPLY_PICTURE): $(TOP_FINAL_DEF) flow/picture.tcl
 	  openroad -no_init -no_splash -exit flow/picture.tcl >$(TOP_PNR)/picture_supply.log 2>&1 \
 	  || { tail -n 20 $(TOP_PNR)/picture_supply.log; exit 1; }
 
-picture-top: $(TOP_PICTURE) $(TOP_SUPPLY_PICTURE)
+# Picture of the top's clock nets, the trunk's TopMetal1 run up the spine and its Metal5 runs
+TOP_CLOCK_PICTURE := doc/images/$(TOP)_clock.png
+$(TOP_CLOCK_PICTURE): $(TOP_FINAL_DEF) flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$< PART_LEF=$(PART_FINAL_DIR)/$(PART).lef IMAGE=$@ WIDTH=1200 CLOCK=1 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl >$(TOP_PNR)/picture_clock.log 2>&1 \
+	  || { tail -n 20 $(TOP_PNR)/picture_clock.log; exit 1; }
+
+picture-top: $(TOP_PICTURE) $(TOP_SUPPLY_PICTURE) $(TOP_CLOCK_PICTURE)
 
 # Scan enable tree of both levels, with its latency and slack in shift mode at each corner
 report-scan-enable: $(PART_FINAL_DEF) $(TOP_FINAL_DEF)
@@ -90,3 +97,8 @@ ir-figures:
 	@python3 scripts/ir_figures.py $(PART)=$(PART_SIGNOFF) $(TOP)=$(TOP_SIGNOFF) --map-level $(TOP) \
 	  --die 4200x2100 --map-dir doc/images --block $(PART)=1065.6x892.08 --def $(TOP_FINAL_DEF)
 	@python3 scripts/tap_currents.py $(TOP_SIGNOFF)/ir $(TOP_FINAL_DEF) --lef $(TECH_LEF)
+
+# Power of the top's clk tree at sign-off's power corner, from its per-instance table and the
+# tree's cells that the finish step lists
+clock-power:
+	@python3 scripts/clock_power.py --power $(TOP_SIGNOFF)/power/instances.tsv --cells $(TOP_PNR)/clk_tree_cells.txt

@@ -1,16 +1,14 @@
-# Top clock balance ECO on the routed layout
-#
-# The tree stage balances the trunk's branches and leaf regions on global routes, whose estimate
-# of the long runs differs from extraction by up to about 0.12 ns either way: the large gates'
-# feeder comes out faster and some of the spine's region runs slower. Here the routed layout is
-# extracted, and every leaf region of clk whose registers' mean ends earlier than the aim by more
-# than the window gets delay buffers before its driver, placed beside it with every other cell
-# held where it is; only the nets that they split are routed again. The aim is the partitions'
-# registers, the latest of the four: their pins' arrival plus their views' insertion delay.
+# Top clock balance ECO
+
+# Extract the routed top
+# The global routes misjudged some long runs of the trunk by up to 0.12 ns either way, so the leaf
+# regions are balanced once more on the extracted routes.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/clock.spef
 read_spef $out/clock.spef
 
+# Find the leaf regions that end early
+# The partitions' registers, their pins' arrival plus their views' insertion delay, set the aim.
 set part_figure [branch_arrival partitions [concat $south_pins $north_pins] $part_slow_lib]
 set eco_branches [dict create]
 foreach net [concat $gated_nets $root_nets] {
@@ -51,14 +49,14 @@ if {[dict size $wanted] > 0} {
     dict set before [$inst getName] 1
   }
 
-  # Put the delay buffers before the drivers, then place them and free the held cells
+  # Put delay buffers before the drivers
   global_route -start_incremental
   set pads 0
   dict for {name count} $wanted {
     set driver [lindex [dict get $eco_branches $name] 1]
     set input [clock_input $driver]
     lassign [$driver getLocation] x y
-    # The trunk is held against repair; it is freed for the edit and held again after it
+    # Free the held trunk for the edit
     set kept [list [get_cells [$driver getName]] [get_nets [[$input getNet] getName]]]
     unset_dont_touch $kept
     for {set i 0} {$i < $count} {incr i} {

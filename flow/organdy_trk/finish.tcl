@@ -29,6 +29,6 @@ foreach corner {slow fast} {
     report_arrival -scene $corner -digits 3 [get_pins [$partition getName]/clk]
   }
 }
-report_trunk_figures $block [$clk_bterm getNet] $part_slow_lib
+report_trunk_figures $block [$clk_bterm getNet] $part_slow_lib $out/clk_tree_cells.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

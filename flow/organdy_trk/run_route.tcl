@@ -15,7 +15,6 @@ proc save_stage {name} {
 }
 
 # Margins of timing repair
-# The tree stage keeps 0.1 ns of setup in hand for the detours of routing.
 set cts_setup_margin 0.1
 set route_setup_margin 0.0
 set hold_margin 0.05

@@ -1,43 +1,27 @@
-# Top clock trunk: its settings, and procedures that find the clock's objects and draw its buffers
-#
-# The plan's clocking section draws the structure and gives the reasons for its pitch, layers and
-# branch points; cts.tcl builds it with these procedures. The settings stand here rather than in
-# the shared settings, which the partition's layout also reads.
+# Top clock trunk
 
-# The kit's strongest buffer drives each run of the trunk: at the slow corner it switches 0.2 pF
-# of wire and inputs in about 0.19 ns, and a TopMetal1 run of 1,600 um is about 0.18 pF. No run
-# is longer than the pitch.
+# Trunk settings
+# They stand apart from the shared settings, which the partition's layout also reads.
 set top_trunk_cell sg13g2_buf_16
 set top_trunk_pitch 1000.0
-# The trunk's runs up the spine take TopMetal1, between its power straps, and those across take
-# Metal5 at twice the width and spacing.
 set top_clock_layers Metal5-TopMetal1
-# Delay buffers before a branch's first buffer bring it to the latest branch: about 0.13 ns each
-# at the slow corner, so that branches end within 0.07 ns of each other.
 set top_trunk_pad_cell sg13g2_buf_4
 set top_trunk_pad_step 0.13
 set top_trunk_pad_rounds 8
-# Leaf regions that end earlier than the branches' aim by more than the window are brought up to it
 set top_trunk_window 0.1
-# A clock net with more sinks than two levels of leaves serve (64 at the fanout limit of 8), or
-# spread over more than a region's span, is branched into compact regions, each with a trunk
-# buffer at its centre; the tree builder then needs one or two levels below each.
+# Two levels of leaves serve 64 sinks at the fanout limit of 8.
 set top_trunk_region_sinks 64
 set top_trunk_region_span 250.0
-# A gate whose registers stand farther away than the reach, as placement may leave one, is moved
-# to them.
 set top_trunk_reach 300.0
-# Leaf buffers that the flow adds where the tree builder left more than eight sinks on a net
 set top_leaf_cell sg13g2_buf_8
+set top_region_cell sg13g2_buf_8
 
-# Centre of an odb box, in DBU
+# Find a box's centre
 proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The floorplan's regions, from the partitions' outlines: the spine between the west and east
-# partitions, and the channel between the south and north ones, whose arms run out to the core's
-# west and east edges
+# Find the spine and the channel from the partitions' outlines
 proc trunk_regions {block partitions} {
   set die [$block getDieArea]
   set die_cx [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -63,8 +47,7 @@ proc trunk_regions {block partitions} {
   dict create spine_lx $spine_lx spine_ux $spine_ux channel_ly $channel_ly channel_uy $channel_uy
 }
 
-# Which group a clock sink belongs to: a partition's clock pin, a register or gate in the spine,
-# or one in the channel's west or east arm
+# Tell a clock sink's group
 proc trunk_sink_group {iterm regions} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "trk_part"} {
@@ -80,10 +63,9 @@ proc trunk_sink_group {iterm regions} {
   return spine
 }
 
-# Put a trunk buffer at a point, on the nearest site of the row it lies in; its name ends in _buf,
-# apart from the nets, which take the plain names
-# Inside a placement blockage it is held there, with the blockage opened under it alone;
-# elsewhere legalization may move it a little.
+# Place a trunk buffer on the nearest site
+# Inside a placement blockage it is held, with the blockage opened under it alone. Its name ends
+# in _buf, since nets take the plain names and a netlist cannot give both the same name.
 proc trunk_buffer {block master name x y} {
   set best ""
   foreach row [$block getRows] {
@@ -129,10 +111,8 @@ proc trunk_buffer {block master name x y} {
   return $inst
 }
 
-# Open the placement blockages under a trunk buffer alone
-# Placement keeps the channel's arms free of cells. Each blockage that a trunk buffer stands in is
-# cut into the parts left, right, below and above the buffer, so that its sites are the only ones
-# opened: no filler, repair buffer or logic can take the rest of the arm.
+# Open a blockage under a trunk buffer alone
+# The rest of the arm stays closed to fillers, repair buffers and logic, so it keeps its Activ fill.
 proc trunk_open_sites {block inst} {
   set cell [$inst getBBox]
   set opened 0
@@ -163,7 +143,7 @@ proc trunk_open_sites {block inst} {
   return $opened
 }
 
-# Give a buffer's output a new net that takes over the given loads
+# Drive loads from a buffer on a new net
 proc trunk_drive {block inst net_name loads} {
   set net [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
@@ -179,7 +159,7 @@ proc trunk_drive {block inst net_name loads} {
   return $net
 }
 
-# Centre of a group of sinks, in DBU
+# Find the centre of sinks
 proc sinks_centre {sinks} {
   set sum_x 0
   set sum_y 0
@@ -191,9 +171,9 @@ proc sinks_centre {sinks} {
   list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
 }
 
-# A chain of trunk buffers from a point to another: a buffer at least every pitch, those on the
-# way along a straight run at the given height, the last at the end point. Returns the chain's
-# buffers and the nets between them; the last buffer's output is left for the caller.
+# Draw a chain of trunk buffers to a point
+# The buffers on the way stand on a straight run at the given height. The last one's output is
+# left for the caller.
 proc trunk_path {block master name from_x from_y to_x to_y run_y pitch} {
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set steps [expr {max(1, int(ceil($length / double($pitch))))}]
@@ -217,17 +197,18 @@ proc trunk_path {block master name from_x from_y to_x to_y run_y pitch} {
   list $buffers $nets
 }
 
-# A chain of trunk buffers from a point to the centre of a group of sinks, whose last buffer
-# drives them on a new net. Returns the chain's buffers and its nets, the sinks' net last.
+# Draw a chain of trunk buffers to sinks
+# The last buffer only drives the leaves nearby, so it is the smaller region cell.
 proc trunk_chain {block master name from_x from_y run_y sinks pitch} {
+  global top_region_cell
   lassign [sinks_centre $sinks] end_x end_y
   lassign [trunk_path $block $master $name $from_x $from_y $end_x $end_y $run_y $pitch] buffers nets
+  [lindex $buffers end] swapMaster [[ord::get_db] findMaster $top_region_cell]
   lappend nets [trunk_drive $block [lindex $buffers end] $name $sinks]
   list $buffers $nets
 }
 
-# Cut a list of points, each {x y item}, into a number of groups of equal count, by halving along
-# the longer side; returns the groups' items
+# Halve points along the longer side
 proc bisect_points {points count} {
   if {$count <= 1 || [llength $points] <= 1} {
     return [list [lmap point $points {lindex $point 2}]]
@@ -243,16 +224,15 @@ proc bisect_points {points count} {
     [bisect_points [lrange $ordered $cut end] [expr {$count - $low}]]
 }
 
-# Cut a group of sinks into a number of regions of equal count
+# Halve sinks along the longer side
 proc bisect_sinks {sinks count} {
   bisect_points [lmap iterm $sinks {concat [box_centre [[$iterm getInst] getBBox]] [list $iterm]}] $count
 }
 
 # Cluster sinks into compact groups
-# Starts from groups of equal count, at most max_sinks each, by halving; then moves each sink to
-# the nearest group's centre, and halves again any group wider or taller than max_span or
-# larger than the limit, until none is. The limit is max_sinks where it is the fanout limit, and
-# may be higher where max_sinks only sizes the groups.
+# Equal halves alone gave regions a millimetre across, whose leaves took four levels. Each sink
+# joins the nearest group's centre, and a group wider than max_span or larger than the limit is
+# halved again.
 proc cluster_sinks {sinks max_sinks max_span {limit ""}} {
   if {$limit eq ""} {
     set limit $max_sinks
@@ -319,11 +299,8 @@ proc cluster_sinks {sinks max_sinks max_span {limit ""}} {
   return $groups
 }
 
-# Fan a list of regions, each {group sinks}, out from a point: a chain to each region's centre,
-# its last buffer driving the region's sinks. Where there are more regions than the fanout limit,
-# a trunk buffer at the centre of each set of regions drives them, one level up. With a driver,
-# the driver takes the chains' heads; without, they are returned. Returns the new buffers, the
-# trunk nets, the regions' nets and the heads left to drive.
+# Fan regions out from a point
+# More regions than the fanout limit get a trunk buffer at the centre of each set, one level up.
 proc trunk_fan {block master name driver from_x from_y run_y clusters max_fanout pitch} {
   set sets [list $clusters]
   if {[llength $clusters] > $max_fanout} {
@@ -374,15 +351,10 @@ proc trunk_fan {block master name driver from_x from_y run_y clusters max_fanout
   list $buffers $nets $leaves $heads
 }
 
-# Branch a clock net into regions
-# A net whose sinks are too many for two levels of leaves, stand in more than one of the spine and
-# the arms, or have their centre farther from the driver than the reach, is cut by group and then
-# into compact regions, none wider than the span. Each region gets a trunk buffer at its
-# centre, reached along the channel's centre line where it lies in an arm, and the tree builder
-# builds its leaves. Where there are more regions than the fanout limit, a trunk buffer at the
-# centre of each set of regions drives them, one level up. A driver that is not a trunk buffer,
-# such as a clock gate, first drives a trunk buffer beside it. Returns the new trunk buffers, the
-# trunk nets and the regions' nets; a net left whole is its own region.
+# Cut a clock net into regions
+# Only a net with too many sinks for two levels of leaves, with sinks both in the spine and an
+# arm, or far from its driver is cut. A weak driver, such as a clock gate, first drives a trunk
+# buffer beside it.
 proc trunk_regions_of {block master net name regions max_sinks max_span max_fanout run_y pitch reach} {
   set driver ""
   set sinks {}
@@ -430,8 +402,7 @@ proc trunk_regions_of {block master net name regions max_sinks max_span max_fano
   }
   lassign [box_centre [$stem getBBox]] stem_x stem_y
 
-  # Regions of the stem's own part of the die are fanned out from the stem; those of another part
-  # of the die, across an arm, from a buffer at their centre, reached by one chain
+  # Reach regions across an arm by one shared chain
   set stem_group [expr {$stem_x < [dict get $regions spine_lx] ? "west" :
     ($stem_x > [dict get $regions spine_ux] ? "east" : "spine")}]
   set near {}
@@ -480,9 +451,8 @@ proc trunk_regions_of {block master net name regions max_sinks max_span max_fano
   list $buffers $nets $leaves
 }
 
-# Move a clock gate to the centre of its registers where they stand farther away than the reach
-# and all in one of the spine and the arms. Its enable has the whole period; the clock then
-# reaches the registers over one short tree.
+# Move a far clock gate to its registers
+# Its enable has the whole period to travel.
 proc trunk_move_gate {inst regions reach} {
   set sinks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     expr {[$iterm isInputSignal] ? $iterm : [continue]}
@@ -503,7 +473,7 @@ proc trunk_move_gate {inst regions reach} {
   return 1
 }
 
-# The output pin of a buffer
+# Find a buffer's output
 proc trunk_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -513,7 +483,7 @@ proc trunk_output {inst} {
   error "trunk: [$inst getName] has no output"
 }
 
-# The clock input of a buffer or a clock gate
+# Find the clock input of a buffer or gate
 proc clock_input {inst} {
   if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
     return [$inst findITerm CLK]
@@ -521,7 +491,7 @@ proc clock_input {inst} {
   trunk_input $inst
 }
 
-# The input pin of a buffer
+# Find a buffer's input
 proc trunk_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -531,8 +501,8 @@ proc trunk_input {inst} {
   error "trunk: [$inst getName] has no input"
 }
 
-# Latest insertion delay of a partition's timing view at an input slew, from its Liberty
-# max_clock_tree_path tables, rise and fall, by linear interpolation over their slew index
+# Read a partition view's insertion delay at a slew
+# It is the latest of the max_clock_tree_path tables, interpolated over their slew index.
 proc part_view_latency {lib_file slew} {
   set channel [open $lib_file]
   set text [read $channel]
@@ -577,20 +547,101 @@ proc part_view_latency {lib_file slew} {
   return $latency
 }
 
-# Clock arrival of the rising edge at a pin, in ns, the latest over the loaded corners
+# Find a pin's latest rising clock arrival
 proc pin_arrival {pin_name} {
   get_property [get_pins $pin_name] arrival_max_rise
 }
 
-# Whether a cell passes the clock on: a buffer, an inverter or a clock gate
+# Branch a clock net into regions, keeping the new cells and nets with the trunk
+proc branch_into_regions {net name max_sinks} {
+  global block trunk_master regions top_trunk_region_span cts_cluster_size top_trunk_reach hub_y pitch \
+    trunk_insts trunk_nets
+  lassign [trunk_regions_of $block $trunk_master $net $name $regions $max_sinks \
+    [ord::microns_to_dbu $top_trunk_region_span] $cts_cluster_size $hub_y $pitch \
+    [ord::microns_to_dbu $top_trunk_reach]] buffers nets leaves
+  lappend trunk_insts {*}$buffers
+  lappend trunk_nets {*}$nets
+  if {[llength $buffers] > 0} {
+    puts "trunk: $name branches into [llength $leaves] regions"
+  }
+  return $leaves
+}
+
+# Put delay buffers before a branch's first buffer, beside it
+proc pad_branch {name buffer count} {
+  global block top_trunk_pad_cell trunk_insts trunk_nets
+  set input [clock_input $buffer]
+  if {[$buffer getPlacementStatus] eq "FIRM"} {
+    error "trunk: the branch buffer [$buffer getName] stands in a blocked arm, with no room for delay buffers"
+  }
+  lassign [$buffer getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set pad [insert_buffer -buffer_cell $top_trunk_pad_cell \
+      -load_pins [list [$buffer getName]/[[$input getMTerm] getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clk_pad_$name -net_name clk_pad_$name]
+    lappend trunk_insts [$block findInst [get_property $pad name]]
+    lappend trunk_nets [$input getNet]
+  }
+}
+# Bring branches to the aim by delay buffers, judged on global routes
+# Without an aim the latest branch sets it. A branch within the window of it is left alone.
+proc balance_branches {clock branches {aim ""} {window 0.0}} {
+  global top_trunk_pad_rounds top_trunk_pad_step part_slow_lib
+  set steps [dict create]
+  set pads [dict create]
+  for {set round 1} {$round <= $top_trunk_pad_rounds} {incr round} {
+    global_route -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+    set figures [dict create]
+    dict for {name branch} $branches {
+      lassign $branch kind pins
+      dict set figures $name [branch_arrival $kind $pins $part_slow_lib]
+      if {[dict exists $pads $name]} {
+        lassign [dict get $pads $name] before count
+        dict set steps $name [expr {max(0.02, ([dict get $figures $name] - $before) / $count)}]
+        dict unset pads $name
+      }
+    }
+    if {$aim eq ""} {
+      set aim [tcl::mathfunc::max {*}[dict values $figures]]
+    }
+    if {[dict size $branches] <= 12} {
+      puts "trunk: $clock round $round, aim [format %.3f $aim] ns, [join [lmap {name figure} $figures {format "%s %.3f" $name $figure}] {, }]"
+    } else {
+      set values [dict values $figures]
+      puts [format "trunk: %s round %d, aim %.3f ns, %d branches from %.3f to %.3f ns" $clock $round $aim \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    set padded 0
+    dict for {name branch} $branches {
+      lassign $branch kind pins buffer
+      set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : $top_trunk_pad_step}]
+      if {$aim - [dict get $figures $name] <= $window} {
+        continue
+      }
+      set count [expr {int(($aim - [dict get $figures $name]) / $step + 0.5)}]
+      if {$count > 0} {
+        pad_branch $name $buffer $count
+        dict set pads $name [list [dict get $figures $name] $count]
+        incr padded $count
+      }
+    }
+    if {$padded == 0} {
+      break
+    }
+  }
+  return $aim
+}
+
+# Tell whether a cell passes the clock on
 proc clock_passes {inst} {
   set master [[$inst getMaster] getName]
   expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
     [string match sg13g2_*lgcp_* $master]}
 }
 
-# Clock pins that a net reaches through buffers, inverters and clock gates, each with the count
-# of buffers and inverters on the way
+# List the clock pins below a net, with the buffers on the way
 proc clock_sinks {net {levels 0}} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -612,13 +663,13 @@ proc clock_sinks {net {levels 0}} {
   return $sinks
 }
 
-# Register clock pins below a leaf root
+# List the register clock pins below a net
 proc leaf_register_pins {net} {
   lmap sink [clock_sinks $net] {lindex $sink 0}
 }
 
-# A branch's arrival: for partitions the latest pin plus its view's insertion delay, for
-# registers their mean
+# Find a branch's arrival
+# For partitions it is the latest pin plus its view's insertion delay, for registers their mean.
 proc branch_arrival {kind pins part_lib} {
   if {$kind eq "partitions"} {
     set latest 0.0
@@ -636,10 +687,11 @@ proc branch_arrival {kind pins part_lib} {
   expr {$sum / max(1, [llength $pins])}
 }
 
-# Figures of the clk tree: its buffers and inverters, their levels from the pin to each register,
-# and the arrivals of the registers and of the partitions' registers
-proc report_trunk_figures {block net part_lib} {
+# Report the clk tree's figures
+# With a file name, the tree's cells go to that file, one a line.
+proc report_trunk_figures {block net part_lib {cells_file ""}} {
   set buffers 0
+  set cells {}
   set pending [list $net]
   while {[llength $pending] > 0} {
     set pending [lassign $pending next]
@@ -651,6 +703,7 @@ proc report_trunk_figures {block net part_lib} {
       if {![string match *lgcp* [[$inst getMaster] getName]]} {
         incr buffers
       }
+      lappend cells [$inst getName]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -678,4 +731,9 @@ proc report_trunk_figures {block net part_lib} {
     $buffers $count [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
   puts "clk tree: partitions' pins and view latency [join $parts {, }]"
+  if {$cells_file ne ""} {
+    set channel [open $cells_file w]
+    puts $channel [join [lsort -unique $cells] \n]
+    close $channel
+  }
 }
