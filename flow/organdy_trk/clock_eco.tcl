@@ -35,23 +35,9 @@ puts [format "clock ECO: aim %.3f ns; of %d leaf regions %d end earlier and %d l
   $part_figure [dict size $eco_branches] $early $late $top_trunk_window]
 
 if {[dict size $wanted] > 0} {
-  # Hold every placed cell, and free the fillers' sites
-  remove_fillers
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
+  lassign [eco_begin] held before
 
   # Put delay buffers before the drivers
-  global_route -start_incremental
-  set pads 0
   dict for {name count} $wanted {
     set driver [lindex [dict get $eco_branches $name] 1]
     set input [clock_input $driver]
@@ -65,42 +51,9 @@ if {[dict size $wanted] > 0} {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clk_pad_eco -net_name clk_pad_eco]
       lappend kept [get_cells [get_property $pad name]]
-      incr pads
     }
     lappend kept [get_nets [[$input getNet] getName]]
     set_dont_touch $kept
   }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Route again every net that meets a new cell
-  set rerouted 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
-    }
-  }
-  global_route -end_incremental -congestion_report_file $out/congestion_clock.rpt
-  puts "clock ECO: $pads delay buffers added, $rerouted nets routed again"
-  filler_placement $filler_cells
-  global_connect
-  check_placement
-  detailed_route -output_drc $out/clock_drc.rpt -verbose 1
-  if {[check_antennas -report_file $out/antenna_clock.rpt] > 0} {
-    repair_antennas $diode_cell -ratio_margin 10
-    detailed_route -output_drc $out/clock_drc.rpt -verbose 1
-  }
+  eco_end clock $held $before
 }

@@ -14,6 +14,63 @@ proc save_stage {name} {
   write_def $::out/$name.def
 }
 
+# Hold every placed cell for an ECO, free the fillers' sites and open an incremental route
+proc eco_begin {} {
+  global block
+  remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  global_route -start_incremental
+  list $held $before
+}
+
+# Place an ECO's new cells, free the held ones, and route every net that meets a new cell
+proc eco_end {name held before} {
+  global block out filler_cells diode_cell
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set added 0
+  set rerouted 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    incr added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/congestion_$name.rpt
+  puts "$name ECO: $added cells added, $rerouted nets routed again"
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+  detailed_route -output_drc $out/${name}_drc.rpt -verbose 1
+  if {[check_antennas -report_file $out/antenna_$name.rpt] > 0} {
+    repair_antennas $diode_cell -ratio_margin 10
+    detailed_route -output_drc $out/${name}_drc.rpt -verbose 1
+  }
+}
+
 # Margins of timing repair
 set cts_setup_margin 0.1
 set route_setup_margin 0.0
