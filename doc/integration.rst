@@ -9,10 +9,10 @@ VDD_TRK, which an off-chip load switch provides under the block's control.
 Every port is registered inside the block.
 
 Figures that depend on the layout come from the clean build and sign-off
-run of commit ``8978ec7``, release 1.1 (``make signoff``, recorded in
-``runs/signoff.csv`` and in the record ``release_1_1`` of ``runs/``), and each
-names the report that gave it. Release 1.1 changed the block's supply entry
-and, through it, the top's clock tree; the partitions are unchanged.
+run of commit ``0581f6f``, release 1.2 (``make signoff``, recorded in
+``runs/signoff.csv`` and in the record ``clock_trunk`` of ``runs/``), and each
+names the report that gave it. Release 1.2 changed the top's clock tree
+alone; the pins, the supplies and the partitions are unchanged.
 
 Pins
 ----
@@ -133,28 +133,28 @@ derates.
      - Earliest to latest (ns)
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 2.682
-     - 2.230 to 2.772
+     - 1.691
+     - 1.441 to 1.884
    * - ``clk``
      - typical, 1.20 V, 25 C
-     - 1.726
+     - 1.065
      - not reported
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 1.179
-     - 0.994 to 1.214
+     - 0.713
+     - 0.587 to 0.807
    * - ``pclk``
      - slow
-     - 0.832
-     - 0.719 to 0.873
+     - 0.724
+     - 0.672 to 0.831
    * - ``pclk``
      - typical
-     - 0.528
+     - 0.462
      - not reported
    * - ``pclk``
      - fast
-     - 0.355
-     - 0.321 to 0.377
+     - 0.318
+     - 0.281 to 0.375
 
 The means come from the clocks check of the top's sign-off run. The spreads
 come from the ``report_clock_latency`` output at the end of the route log of
@@ -162,16 +162,18 @@ the top (``build/pnr/organdy_trk/route.log``, slow and fast only), over the
 top's own registers. Sign-off scales wire capacitance
 by 1.12 at the slow corner and the router's extraction does not, so the two
 sources differ by a few picoseconds. The same clocks check puts every
-register behind a port within 0.110 ns of the ``clk`` mean and within
-0.015 ns of the ``pclk`` mean in ``func`` at the slow corner.
+register behind a port within 0.095 ns of the ``clk`` mean and within
+0.039 ns of the ``pclk`` mean in ``func`` at the slow corner.
 
-The ``clk`` means of release 1.1 stand 0.72 ns (slow) above those of release
-1.0 (1.961, 1.252 and 0.846 ns). After the top was placed again with its new
-power grid, the tree builder put a trunk of buffers in series ahead of every
-register, since placement keeps the channel's arms, along which the clock
-reaches the transmit path's port registers, free of cells. The port budgets
-still count from the mean, so only your tree's insertion changes; a shorter
-tree is open (record ``release_1_1``).
+Since release 1.2 the block distributes ``clk`` over a designed trunk from
+the pin, whose branches to the partitions, the spine's registers and clock
+gates and the east mouth end together (the plan, Clocks and modes). The
+``clk`` means are 1.0 ns (slow) below those of release 1.1 (2.682, 1.726 and
+1.179 ns) and 0.27 ns below those of release 1.0 (1.961, 1.252 and 0.846 ns),
+and the spread at the slow corner is 0.443 ns against 0.542 ns. If your tree
+was balanced to release 1.1, it must now reach the block's ``clk`` pin 1.0 ns
+later, or its insertion elsewhere shortens by as much. The ``pclk`` means
+fell by 0.03 to 0.11 ns.
 
 Balance your tree so that the registers at the far end of each port see
 ``clk`` at the same moment as the block's mean, that is, so that your tree
@@ -180,7 +182,9 @@ the table. Do the same for ``pclk`` against the APB master. The block's
 Liberty views carry the same delays as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, written without a
 driver on the pin, so a clock tree tool that reads them balances the block as
-a sink with that insertion delay. The block's own tree balances the
+a sink with that insertion delay. At the slow corner and a 0.019 ns edge at
+the pin they read 1.524 and 1.816 ns on ``clk`` (release 1.1: 2.428 and
+2.726 ns) and 0.634 and 0.741 ns on ``pclk``. The block's own tree balances the
 partitions in exactly this way.
 
 Where a skew s remains, it moves budget between the two directions. If the
@@ -326,9 +330,9 @@ width; the block holds nothing of yours within 5 um of a pin's sides.
    * - VDD
      - 1,597.92 and 2,602.08, the spine's quarter points
      - 10
-     - 3.47 to 3.87
-     - 4.83 at most
-     - 0.48
+     - 3.40 to 3.75
+     - 4.68 at most
+     - 0.47
    * - VDD_TRK
      - 563.04 and 3,636.96, over the partitions' middles
      - 12
@@ -338,8 +342,8 @@ width; the block holds nothing of yours within 5 um of a pin's sides.
    * - VSS
      - 1,095.84 and 3,104.16, the partitions' inner edges
      - 20
-     - 7.55 to 8.21
-     - 10.26 at most
+     - 7.48 to 8.08
+     - 10.10 at most
      - 0.51
 
 The kit's DC limit for TopMetal2 is 16 mA/um of width, so the widest share
@@ -372,9 +376,9 @@ the testbench (``test=workload``) at the typical corner. There each supply is
      - Source
    * - VDD
      - the top's always-on logic
-     - 17.55 mW
-     - 14.6 mA
-     - the top's sign-off run: 37.58 mW in all, less the partitions' 20.03 mW
+     - 17.09 mW
+     - 14.2 mA
+     - the top's sign-off run: 37.12 mW in all, less the partitions' 20.03 mW
    * - VDD_TRK
      - the four partitions
      - 20.03 mW
@@ -383,8 +387,8 @@ the testbench (``test=workload``) at the typical corner. There each supply is
        2.52 mW of it)
    * - VSS
      - both rails' return
-     - 37.58 mW
-     - 31.3 mA
+     - 37.12 mW
+     - 30.9 mA
      - the sum of VDD and VDD_TRK
 
 The static drop of each rail at this workload and at 1.25 times it is
@@ -589,7 +593,7 @@ period, 20 ns, as its budget. It is held at 0 in ``func`` and ``trk_off``,
 so keep it and ``test_mode`` low in functional operation. Its tree is built
 by location with fanout 8 and keeps each partition's pin on a leaf of its
 own. ``make report-scan-enable``
-gives the figures below on the layout of commit ``8978ec7``
+gives the figures below on the layout of commit ``0581f6f``
 (``build/pnr/<level>/scan_enable_<corner>.log``).
 
 .. list-table::
@@ -604,15 +608,15 @@ gives the figures below on the layout of commit ``8978ec7``
    * - top
      - 3,789 pins, 549 buffers, 6 levels
      - slow
-     - 2.908 (``u_part3/scan_en``)
-     - 14.796
-     - 1.781
+     - 2.927 (``u_part3/scan_en``)
+     - 14.847
+     - 1.846
    * - top
      -
      - fast
-     - 1.262
-     - 17.607
-     - 0.682
+     - 1.270
+     - 17.650
+     - 0.701
    * - partition
      - 1,714 pins, 247 buffers, 4 levels
      - slow

@@ -189,6 +189,89 @@ Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV derates and
 0.3 ns uncertainty. Hold is timed at the slow and the fast corner with
 0.05 ns.
 
+Clock distribution of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the spine's south end (x = 2,163.36 um) and serves four
+kinds of sink. The four partitions' clock pins lie at the spine's west and
+east edges, 1.1 mm to either side of the pin's column. The spine holds its
+own registers and its clock gates with the registers behind them, and the
+registers next to the east ports (transmit, estimate and APB) stand at the
+channel's east mouth, 2.9 mm away. The partitions' pins bound the block's
+latency, since each view adds its own insertion delay (about 0.89 ns at the
+slow corner) behind the pin. The tree is therefore drawn from the pin
+outward as a trunk whose branches end together, and the tree builder builds
+only the leaves below the trunk's branch points
+(``flow/organdy_trk/cts.tcl``, which finds the pin, the partitions' pins, the
+channel and the register groups by query):
+
+.. code-block:: text
+
+      u_part0 clk <-[P]====== Metal5 ======[N]====== Metal5 ======[P]-> u_part1 clk   y = 1,649
+                                            |
+                 gates' regions <==========[G]  tap at the north gates' height
+                                            |
+                                            |  one TopMetal1 run up the spine, x = 2,163
+     registers' regions <==[spine root]----[H]----[large gates' buffer]--> 6 large gates
+                                            |  \
+                                            |   \=== Metal5 along the channel ===[E]--> east mouth
+                 gates' regions <==========[G]  tap at the south gates' height
+                                            |
+      u_part2 clk <-[P]====== Metal5 ======[S]====== Metal5 ======[P]-> u_part3 clk   y = 449
+                                            |
+                                           [R] root, beside the pin
+                                            ^ clk
+
+   R, S, N, G, H, P, E: trunk buffers (sg13g2_buf_16); regions: a buffer (sg13g2_buf_8) at the
+   centre of each compact group of registers or gates, with the tree builder's leaves below it
+
+- **Pitch.** Every trunk buffer is the kit's strongest, ``sg13g2_buf_16``,
+  and no run between two of them is longer than 1,000 um. At the slow corner
+  it switches 0.2 pF in about 0.19 ns with an edge under 0.1 ns, and the
+  TopMetal1 run of 1,600 um up the spine with its loads is about 0.3 pF, so
+  the root drives it in one stage. Longer runs, along the arms, get a buffer
+  at least every 1,000 um. A region's own buffer drives only the leaves
+  nearby and is an ``sg13g2_buf_8``.
+- **Layers.** The run up the spine takes TopMetal1, which has about a
+  fiftieth of Metal5's resistance per micron (0.013 against 0.68 ohm/um) and
+  free tracks between the top's TopMetal1 power straps. The runs across the
+  spine and along the channel take Metal5, the highest horizontal signal
+  layer, at twice the spacing. With twice the spacing on TopMetal1 as well,
+  the router kept the trunk off it, and twice the width on Metal5 changed the
+  routed spread of the registers' arrivals by 0.01 ns, so neither was kept. The clock's nets above the leaves route on Metal5 and TopMetal1
+  (``set_routing_layers -clock``).
+- **Branch points.** The south and north branch buffers stand on the run
+  level with the partitions' clock pins, so that each pin is reached by one
+  straight run across, ending at a buffer beside the pin. The hub stands at
+  the channel's centre line, where the spine's registers are densest and the
+  east arm begins. The six clock gates with more than 64 registers behind
+  them (over half of the top's registers) hang on one buffer at the hub, since
+  their own trees are the deepest. The other gates lie in a few clusters, many
+  at the partitions' edges. They are grouped into regions of at most eight
+  gates and fed from taps on the run at their height, which reach them sooner
+  than the hub would. A gate that placement left more than 300 um from its
+  registers is moved to their centre; its enable has the whole period.
+- **Regions.** Registers below the spine's root and below each large gate
+  are grouped into compact regions of at most 64 (two levels of leaves at the
+  fanout limit of 8) and no wider than 250 um, each with its buffer at the
+  centre. Regions across an arm are reached by one chain first. The tree
+  builder builds the leaves below each region and below each small gate, and
+  where it leaves more than eight sinks on a net, the flow adds a buffer to
+  each cluster of eight.
+- **Arms.** Placement keeps the channel's arms free of cells. A trunk buffer
+  that must stand in an arm is held there and the placement blockage is opened
+  under it alone, so that no filler, repair buffer or logic takes the rest of
+  the arm, whose rows keep their Activ fill.
+- **Balance.** The partitions' registers, their pins' arrival plus their
+  views' insertion delay, set the aim together with the slowest branch. Each
+  branch that ends earlier gets delay buffers (``sg13g2_buf_4``, about 0.13 ns
+  each) before its first buffer, and each leaf region that still ends more
+  than 0.1 ns early gets its own, judged on global routes. A clock ECO on the
+  extracted routes (``flow/organdy_trk/clock_eco.tcl``) brings the leaf
+  regions to the partitions' registers once more. ``pclk``, which enters at
+  the channel's east mouth and serves registers there and in the spine's east
+  part, gets regions, a chain across the arm and the same balance.
+
 Ports and budgets
 ~~~~~~~~~~~~~~~~~
 

@@ -209,8 +209,27 @@ that of the cells and macros, in um^2.
      - 0
      - 0
      - 440,583
+   * - `clock_trunk <clock_trunk.rst>`_
+     - ``trk_part``
+     - clean build and sign-off of commit ``0581f6f`` (layout unchanged)
+     - +1.089
+     - 0.0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 292,846
+   * - `clock_trunk <clock_trunk.rst>`_
+     - ``organdy_trk``
+     - clean build and sign-off of commit ``0581f6f``, the designed ``clk``
+       trunk and the clock ECO
+     - +0.806
+     - 0.0
+     - +0.060 (fast)
+     - 0
+     - 0
+     - 441,759
 
 The record `ir <ir.rst>`_ gives the static drop of every rail at both levels
-for the edge feed of release 1.0 and the taps of release 1.1, and
+for the edge feed of release 1.0 and the taps of releases 1.1 and 1.2, and
 `power_cycle <power_cycle.rst>`_ the clamp and power-cycle results of the
 release 1.0 build.

@@ -256,8 +256,77 @@ The four taps of each rail carry 14.62 mA (VDD), 16.69 mA (VDD_TRK) and
 The taps of a rail share its current within 12%, and the densest tap uses
 3% of the kit's limit.
 
-The maps below show the worst drop in each 10 um bin of the top, from dark
-blue at none to red at the rail's worst. Grey bins hold no cell. The VDD_TRK
+Release 1.2
+-----------
+
+Release 1.2 (commit ``0581f6f``) changed only the top's clock tree, whose new
+trunk and region buffers draw VDD along the spine's run, at the hub on the
+channel's centre line and at the east mouth. The figures come from the clean
+sign-off run of that commit, read by ``make ir-figures``, with the same feed
+at the four taps a rail. The partition's layout did not change, so its own
+figures are those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Release 1.1 (mV)
+     - Release 1.2 (mV)
+     - Release 1.2 (%)
+     - At 1.25 times the power (mV)
+     - Where, release 1.2
+   * - ``organdy_trk``
+     - VDD
+     - 4.485
+     - 4.722
+     - 0.394
+     - 5.902
+     - filler cell row at (107.52, 1,039.50), the channel's west mouth
+   * - ``organdy_trk``
+     - VDD_TRK
+     - 0.560
+     - 0.560
+     - 0.047
+     - 0.700
+     - the supply pins of ``u_part1``
+   * - ``organdy_trk``
+     - VSS
+     - 4.164
+     - 4.457
+     - 0.371
+     - 5.571
+     - filler cell row at (75.84, 1,035.72), the channel's west mouth
+   * - both levels
+     - VSS
+     - 4.457
+     - 4.750
+     - 0.396
+     - 5.938
+     - the partition's drop on top of the top's at its pins
+   * - both levels
+     - VDD_TRK
+     - 0.843
+     - 0.843
+     - 0.070
+     - 1.054
+     - the same
+
+The worst sum of both levels is now 5.94 mV at 1.25 times the power (VSS),
+against 24 mV, and the worst level's drop VDD at the top, 0.49% at 1.25
+times the power, against 0.8%. The worst point stays at the west mouth,
+where no clock buffer stands, and the drop there rose by 0.24 mV (VDD) and
+0.29 mV (VSS). The VDD map shows more drop than before along the channel's
+centre line in the spine, where the hub, the large gates' buffer and many
+region buffers stand, on the straps that also feed the west mouth. The
+block's current fell a little, and the taps' currents changed by at most
+0.13 mA: VDD 3.40 to 3.75 mA a tap (14.24 mA in all),
+VDD_TRK 4.16 to 4.18 mA, VSS 7.48 to 8.08 mA (30.93 mA in all), at most 0.51
+mA/um at 1.25 times the power. Every rail passes both limits, so no local
+repair was made.
+
+The maps below are those of release 1.2. They show the worst drop in each
+10 um bin of the top, from dark blue at none to red at the rail's worst. Grey bins hold no cell. The VDD_TRK
 and VSS maps carry each partition's own drop, placed in each of the four
 instances with its orientation, on top of the top's drop at that
 partition's pins. ``make ir-figures`` draws them.

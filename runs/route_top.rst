@@ -26,11 +26,18 @@ database and a DEF in ``build/pnr/organdy_trk``:
      - ``scan.tcl`` (``stitch_scan_chains``), from ``place.tcl``
      - ``5_place``, ``scan_chains.txt``
    * - clock trees, timing repair
-     - ``cts.tcl``
+     - ``cts.tcl`` with ``trunk.tcl`` (a designed trunk since release 1.2,
+       record ``clock_trunk``)
      - ``6_cts``
    * - antenna diodes, global route, repair, filler cells, detailed route
      - ``route.tcl``
      - ``7_route``
+   * - clock balance ECO on the extracted routes (since release 1.2)
+     - ``clock_eco.tcl``
+     - ``8_clock``
+   * - hold ECO on the extracted routes (since release 1.1)
+     - ``eco.tcl``
+     - ``9_eco``
    * - checks, extraction, reports
      - ``finish.tcl``
      - ``final`` (``.odb``, ``.def``, ``.v``, ``.spef``)

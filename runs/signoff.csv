@@ -2,19 +2,19 @@ name,figure,value
 organdy_trk,bench_header_latency_cycles,7
 organdy_trk,bench_samples_per_cycle,1
 organdy_trk,bench_weight_latency_cycles,40
-organdy_trk,cell_area_um2,440583
+organdy_trk,cell_area_um2,441759
 organdy_trk,core_area_um2,8.43394e+06
 organdy_trk,die_area_um2,8.82e+06
 organdy_trk,excepted_endpoints,2375
 organdy_trk,exceptions,18
-organdy_trk,hold_slack_ns,0.061526
+organdy_trk,hold_slack_ns,0.059782
 organdy_trk,max_delays_ns,20.34
 organdy_trk,period_ns,8.68
-organdy_trk,power_mw,37.5819
-organdy_trk,setup_slack_ns,0.933777
+organdy_trk,power_mw,37.1202
+organdy_trk,setup_slack_ns,0.806418
 organdy_trk,synth_cells,16588
 organdy_trk,timed_endpoints,39066
-organdy_trk,wire_length_um,3.53671e+06
+organdy_trk,wire_length_um,3.52474e+06
 trk_part,bench_header_latency_cycles,7
 trk_part,bench_samples_per_cycle,1
 trk_part,bench_weight_latency_cycles,40
