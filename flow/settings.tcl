@@ -140,6 +140,28 @@ set cts_max_skew 0.15
 set hold_margin 0.1
 set setup_margin 0.05
 
+# Spare cells
+# A group holds what a late change of a few gates needs: two scan flops (a register bit, whose
+# scan multiplexer gives it an enable), a multiplexer for a read-data bit, NAND, NOR, AND, OR,
+# XOR and XNOR for decodes and compares, two inverters, a buffer for a long net or a hold fix, and
+# two diodes for antenna repair. Each tile of the level's pitch with logic gets one group.
+set spare_mix {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_mux2_1 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_and2_1 1
+  sg13g2_or2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_xnor2_1 1
+  sg13g2_inv_1 2
+  sg13g2_buf_4 1
+}
+set spare_diodes 2
+set spare_tie_fanout 8
+set spare_min_tile_cells 10
+set part_spare_pitch 170.0
+
 # Extraction, by the kit's nominal rules
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set rcx_rules $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

@@ -28,7 +28,7 @@ VIEWS_TOP_SUPPLIES := VDD=TopMetal2,VDD_TRK=TopMetal2,VSS=TopMetal2
 views_comma := ,
 views_space := $(subst ,, )
 views_list = $(subst $(views_space),$(views_comma),$(strip $(1)))
-views_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .pg.v .upf $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib \
+views_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .pg.v .upf _spares.csv $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib \
   _$(corner).spef) $(foreach mode,$(2),_$(mode).sdc))
 VIEWS_PART_FILES := $(call views_files,$(PART),$(VIEWS_PART_MODES))
 VIEWS_TOP_FILES := $(call views_files,$(TOP),$(VIEWS_TOP_MODES))
@@ -41,14 +41,14 @@ signoff_spef = $(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 # or sign-off run is started from here.
 $(VIEWS_PART_DIR)/inputs.sha256: FORCE
 	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(VIEWS_PART_LAYOUT) $(VIEWS_PART_SIGNOFF)" \
-	  $(addprefix $(VIEWS_PART_LAYOUT)/,final.odb final.gds $(PART).lef) \
+	  $(addprefix $(VIEWS_PART_LAYOUT)/,final.odb final.gds final.def $(PART).lef) \
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PART_LAYOUT)/$(PART)_$(PART_VIEW_SUFFIX_$(corner)).lib \
 	    $(call signoff_spef,$(VIEWS_PART_SIGNOFF),$(corner))) \
 	  constraints/$(PART) flow/views flow/settings.tcl
 
 $(VIEWS_TOP_DIR)/inputs.sha256: FORCE
 	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(VIEWS_TOP_LAYOUT) $(VIEWS_TOP_SIGNOFF)" \
-	  $(addprefix $(VIEWS_TOP_LAYOUT)/,final.odb final.gds) \
+	  $(addprefix $(VIEWS_TOP_LAYOUT)/,final.odb final.gds final.def) \
 	  $(foreach corner,$(VIEWS_CORNERS),$(call signoff_spef,$(VIEWS_TOP_SIGNOFF),$(corner))) \
 	  constraints/$(TOP) flow/views flow/settings.tcl
 
@@ -77,6 +77,12 @@ $(VIEWS_DIR)/$(1)/layout.done: $(VIEWS_DIR)/$(1)/inputs.sha256
 
 $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1).pg.v: $(VIEWS_DIR)/$(1)/layout.done
 	@test -s $$@ || { echo "views: no $$@"; exit 1; }
+
+# List the spare cells and their places
+$(VIEWS_DIR)/$(1)/$(1)_spares.csv: $(VIEWS_DIR)/$(1)/inputs.sha256 scripts/spare_cells.py
+	@echo "views: $(1) spare cells"
+	@python3 scripts/spare_cells.py $(2)/final.def --level $(1) --reach $$(CHECK_SPARE_REACH_$(1)) --list $$@ \
+	  >$(VIEWS_DIR)/$(1)/spares.log || { tail -n 5 $(VIEWS_DIR)/$(1)/spares.log; rm -f $$@; exit 1; }
 
 $(VIEWS_DIR)/$(1)/$(1).upf: $(VIEWS_DIR)/$(1)/layout.done
 	@cp upf/$(1).upf $$@

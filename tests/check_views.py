@@ -2,6 +2,7 @@
 # Views check
 
 import argparse
+import csv
 import re
 import sys
 from pathlib import Path
@@ -159,6 +160,18 @@ def parse_level(spec):
     return level, modes.split(","), pins
 
 
+def check_spares(path):
+    """Spare list: a header and at least one placed spare cell."""
+    with open(path, newline="") as stream:
+        rows = list(csv.reader(stream))
+    if not rows or rows[0][:3] != ["instance", "cell", "group"]:
+        return ["no spare list header"]
+    cells = [row for row in rows[1:] if len(row) == 6 and row[0].startswith("spare_")]
+    if not cells or len(cells) != len(rows) - 1:
+        return [f"{len(rows) - 1} rows, {len(cells)} spare cells"]
+    return []
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks that every view of each level is there and well formed.")
     parser.add_argument("--dir", required=True, type=Path, help="views folder, one subfolder a level")
@@ -177,6 +190,7 @@ def main():
             (f"{level}.v", lambda path: check_verilog(path, level, supplies, False)),
             (f"{level}.pg.v", lambda path: check_verilog(path, level, supplies, True)),
             (f"{level}.upf", lambda path: check_upf(path, level)),
+            (f"{level}_spares.csv", check_spares),
         ]
         expected += [(f"{level}_{corner}.lib", lambda path: check_liberty(path, level, supplies)) for corner in corners]
         expected += [(f"{level}_{corner}.spef", lambda path: check_spef(path, level)) for corner in corners]

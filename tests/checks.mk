@@ -28,11 +28,16 @@ CHECK_MODES ?= func trk_off shift
 CHECK_SKEW_LIMIT_NS ?= 0.5
 POWER_CASE ?= tests/cases/power.case
 
-# Parasitics by corner, the same file at both unless extracted for each
-CHECK_TOP_SPEF_slow ?= $(CHECK_TOP_SPEF)
-CHECK_TOP_SPEF_fast ?= $(CHECK_TOP_SPEF)
-CHECK_PART_SPEF_slow ?= $(CHECK_PART_SPEF)
-CHECK_PART_SPEF_fast ?= $(CHECK_PART_SPEF)
+# Parasitics by corner: sign-off's extraction of each corner once the level is routed and signed
+# off, else the layout's own at both corners. Parasitics given on the command line stand at both.
+SIGNOFF_SPEF_slow := slow_1p08V_125C
+SIGNOFF_SPEF_fast := fast_1p32V_m40C
+check_spef = $(if $(filter command line,$(origin $(1))),$($(1)),$(or $(and $(wildcard $(PNR_DIR)/$(2)/final.v),\
+  $(wildcard $(BUILD)/signoff/$(2)/parasitics/$(SIGNOFF_SPEF_$(3)).spef)),$($(1))))
+CHECK_TOP_SPEF_slow ?= $(call check_spef,CHECK_TOP_SPEF,$(TOP),slow)
+CHECK_TOP_SPEF_fast ?= $(call check_spef,CHECK_TOP_SPEF,$(TOP),fast)
+CHECK_PART_SPEF_slow ?= $(call check_spef,CHECK_PART_SPEF,$(PART),slow)
+CHECK_PART_SPEF_fast ?= $(call check_spef,CHECK_PART_SPEF,$(PART),fast)
 
 # Both levels' parasitics in one file a corner, for the flat runs
 FLAT_SPEF_slow := $(OWN_DIR)/merged/flat_slow.spef
@@ -50,12 +55,13 @@ define own_inputs
 @$(if $(filter $(PLACED_DIR)/%,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)),echo "$(1): note: the placed netlist stands in for the final one",true)
 endef
 
-.PHONY: own-checks own-bad-inputs check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew \
+.PHONY: own-checks own-bad-inputs check-spares check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew \
   $(foreach mode,$(CHECK_MODES),timing-flat-$(mode))
 
 own-checks:
 	@status=0; \
-	for target in check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew check-taps check-floorplan-top; do \
+	for target in check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew check-spares check-taps \
+	  check-floorplan-top; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "--- $$target: FAILED"; }; \
 	done; \
@@ -92,6 +98,22 @@ $(OWN_DIR)/merged/flat_%.spef: $(OWN_DIR)/merged/flat_%.inputs tests/merge_spef.
 	@test -s $(CHECK_TOP_SPEF_$*) && test -s $(CHECK_PART_SPEF_$*) \
 	  || { echo "no parasitics $(CHECK_TOP_SPEF_$*) $(CHECK_PART_SPEF_$*)"; exit 1; }
 	@python3 tests/merge_spef.py $(CHECK_TOP_SPEF_$*) $(CHECK_PART_SPEF_$*) -o $@
+
+# Spare groups whole at both levels, and near every logic cell
+# The bounds are the farthest logic cells of release 1.3 with some room: the partition's lies by
+# the south-west SRAM, the top's is a clock trunk buffer held in the east arm.
+CHECK_SPARE_REACH_$(PART) ?= 300
+CHECK_SPARE_REACH_$(TOP) ?= 500
+check-spares: $(CHECK_TOP_DEF) $(CHECK_PART_DEF)
+	@mkdir -p $(OWN_DIR)/spares
+	@status=0; \
+	python3 scripts/spare_cells.py $(CHECK_PART_DEF) --level $(PART) --reach $(CHECK_SPARE_REACH_$(PART)) \
+	  >$(OWN_DIR)/spares/$(PART).log 2>&1 || status=1; \
+	python3 scripts/spare_cells.py $(CHECK_TOP_DEF) --level $(TOP) --reach $(CHECK_SPARE_REACH_$(TOP)) \
+	  >$(OWN_DIR)/spares/$(TOP).log 2>&1 || status=1; \
+	grep -hvE " group +[0-9]+ at " $(OWN_DIR)/spares/$(PART).log $(OWN_DIR)/spares/$(TOP).log; \
+	if [ $$status = 0 ]; then echo "spare cells PASS"; else echo "spare cells FAIL"; fi; \
+	exit $$status
 
 # Every partition output through one clamp and nothing else
 check-clamps: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
@@ -219,6 +241,13 @@ $(BAD_DIR)/clock_loaded.spef: FORCE
 	@test -s $(CHECK_PART_SPEF) || { echo "no parasitics $(CHECK_PART_SPEF)"; exit 1; }
 	@python3 tests/bad_netlist.py load-clock $(CHECK_PART_SPEF) $@ --cap 2.0
 
+# Top layout without its first spare group's flops
+$(BAD_DIR)/spares_removed.def: FORCE
+	@mkdir -p $(@D)
+	@test -s $(CHECK_TOP_DEF) || { echo "no layout $(CHECK_TOP_DEF)"; exit 1; }
+	@awk '/^ *- spare_00_sdfrbpq_1_/ { skip = 1 } !skip { print } skip && /;/ { skip = 0 }' $(CHECK_TOP_DEF) >$@
+	@! grep -qE "^ *- spare_00_sdfrbpq_1_[0-9]+ " $@ || { echo "spare flops still in $@"; exit 1; }
+
 # Views linked to the built ones, the top's abstract without its VDD pin
 $(BAD_DIR)/views/$(TOP)/$(TOP).lef: FORCE
 	@test -s $(VIEWS_DIR)/$(TOP)/$(TOP).lef || { echo "no views in $(VIEWS_DIR)"; exit 1; }
@@ -236,7 +265,7 @@ $(BAD_DIR)/edge_fed.toml: FORCE
 
 own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR)/chain_broken.v \
   $(BAD_DIR)/half_period/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef \
-  $(BAD_DIR)/views/$(TOP)/$(TOP).lef $(BAD_DIR)/edge_fed.toml
+  $(BAD_DIR)/views/$(TOP)/$(TOP).lef $(BAD_DIR)/edge_fed.toml $(BAD_DIR)/spares_removed.def
 	@status=0; \
 	expect_failure() { \
 	  name=$$1; shift; \
@@ -258,6 +287,8 @@ own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR
 	expect_failure "clock skew, one leaf clock net loaded" check-skew CHECK_PART_SPEF=$(BAD_DIR)/clock_loaded.spef \
 	  OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "views check, top abstract without its VDD pin" check-views VIEWS_DIR=$(BAD_DIR)/views; \
+	expect_failure "spare cells, the top's first group without its flops" check-spares \
+	  CHECK_TOP_DEF=$(BAD_DIR)/spares_removed.def OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "tap check, a VDD source at a strap end of release 1.0" check-taps \
 	  TAPS_CONFIG=$(BAD_DIR)/edge_fed.toml; \
 	if [ $$status = 0 ]; then echo "own bad inputs PASS: every check failed on its bad input"; \

@@ -36,6 +36,10 @@ def cell_kind(design, instance):
     return None
 
 
+def is_spare(instance):
+    return instance.name.lstrip("\\").startswith("spare_")
+
+
 def output_of(design, instance):
     pins = design.cells[instance.cell]
     outputs = [name for name, info in pins.items() if info["direction"] == "output"]
@@ -202,14 +206,16 @@ def main():
     # Registers left off every chain
     for name, level in levels.items():
         scan_cells = [instance for instance in level.design.module.instances.values()
-                      if cell_kind(level.design, instance) == "scan"]
+                      if cell_kind(level.design, instance) == "scan" and not is_spare(instance)]
+        spares = [instance for instance in level.design.module.instances.values()
+                  if cell_kind(level.design, instance) == "scan" and is_spare(instance)]
         plain = [instance for instance in level.design.module.instances.values()
                  if cell_kind(level.design, instance) == "flop"]
         copies = 4 if name == "trk_part" else 1
         on_chains = sum(1 for chain in chains for register in chain["registers"]
                         if (register.count("/") == 1) == (name == "trk_part"))
         print(f"scan chains: {name} has {len(scan_cells)} scan registers ({copies} copies), "
-              f"{len(plain)} registers without scan")
+              f"{len(plain)} registers without scan, {len(spares)} spare flops off the chains")
         if on_chains != len(scan_cells) * copies:
             faults.append(f"{name}: {on_chains} registers on chains, {len(scan_cells) * copies} scan registers")
             print(f"FAULT: {name}: {on_chains} registers on the chains of {len(scan_cells) * copies} scan registers")

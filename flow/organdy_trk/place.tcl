@@ -111,6 +111,12 @@ keep_port_buffers
 estimate_parasitics -placement
 repair_design
 
+# Add the spare cell groups
+# At a pitch of 450 um the spine's and mouths' logic gives about 2% of the top's logic cells in
+# spares, and no logic cell lies farther than about 350 um from a group.
+source [file join $flow_dir .. spares.tcl]
+place_spare_groups 450.0 clk
+
 # Legalize
 detailed_placement
 optimize_mirroring

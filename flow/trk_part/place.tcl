@@ -26,6 +26,10 @@ keep_port_buffers
 estimate_parasitics -placement
 repair_design
 
+# Add the spare cell groups
+source [file join $flow_dir .. spares.tcl]
+place_spare_groups $part_spare_pitch ""
+
 # Legalize
 detailed_placement
 optimize_mirroring
