@@ -143,7 +143,7 @@ proc place_spare_groups {pitch clock_net} {
           $tie setLocation $row_x [lindex [$anchor getLocation] 1]
           $tie setPlacementStatus PLACED
           set row_x [expr {$row_x + [$tie_master getWidth]}]
-          set tie_net [odb::dbNet_create $block ${prefix}_tie_$ties]
+          set tie_net [odb::dbNet_create $block ${prefix}_low_$ties]
           [$tie findITerm L_LO] connect $tie_net
           lappend members $tie
           set loads 0
@@ -160,7 +160,7 @@ proc place_spare_groups {pitch clock_net} {
       }
     }
     for {set index 1} {$index <= $ties} {incr index} {
-      set_dont_touch [get_nets ${prefix}_tie_$index]
+      set_dont_touch [get_nets ${prefix}_low_$index]
     }
     incr created [llength $members]
     incr group
