@@ -9,6 +9,10 @@ SYNTH_RUN := $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_LINT := $(SYNTH) lint --rules chip --portable --threads $(THREADS)
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
+# Mapping of an ECO patch onto the spare cells' kinds
+ECO_MAP_SCRIPT := tools/eco_map.tcl
+ECO_MAP_RUN := $(SYNTH) $(ECO_MAP_SCRIPT)
+
 # Place and route, which takes OpenROAD's scripts
 PNR := laypnr
 PNR_RUN := $(PNR) -no_init -no_splash -exit -threads $(THREADS)
