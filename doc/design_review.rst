@@ -3,7 +3,8 @@ Organdy-TRK design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second review of the plan followed with five
-more cases. Each row gives the failing case, its severity, the fix that the
+more cases, and the review of the weight hold (``WHOLD``), which is added
+to the released top by a metal-only ECO, gave five more. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. A bench run
 is named by its plusargs, as ``test=NAME``.
 
@@ -195,3 +196,71 @@ Second review
        only from ``pclk`` registers, and read data is held in a register
        without reset.
      - ``test=resets``
+
+Weight hold
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - The ECO starts from a routed database that the present flow builds
+       again, or from one routed anew. It then differs from the released
+       masks below the metal layers, and the base layers already made no
+       longer match.
+     - high
+     - A metal-only ECO starts from exactly the released routed database.
+       The frozen scripts rebuild it, and the ECO's sign-off compares
+       against it (``[frozen]`` start).
+     - ``make eco-top`` and the ECO's sign-off run
+   * - DR-14
+     - A ``WHOLD`` write takes effect at edge W while a result commits at
+       W - 1, W or W + 1. A hold sampled one cycle late lets the result of
+       edge W + 1 through to the beamformer in the handover, and a decision
+       made by element or apart from the strobe could send part of a result.
+     - high
+     - The normalizer takes the hold straight from its register in the
+       commit cycle, so results with a commit edge after W follow the new
+       value and the others the old one. One decision gates all sixteen
+       weights, the strobe and the counts.
+     - ``test=whold_edge``: setting and clearing writes whose edge falls one
+       cycle before, at and one cycle after a commit, each hit counted and
+       checked, with the weights, the strobe and both counters
+   * - DR-15
+     - The pclk side decodes the clk domain addresses on its own. With only
+       the clk side's decode extended, 0x11C stays unmapped at the APB port
+       and completes at once with ``apb_pslverr``, so the hold can never be
+       set, and in and after the clk reset the register does not follow the
+       access rules.
+     - high
+     - The pclk side's clk domain range takes in 0x11C. ``WHOLD`` is then a
+       clk domain register like the others: an access in or just after the
+       clk reset completes with ``apb_pslverr`` and has no effect, and
+       ``rst_n`` clears the hold.
+     - ``test=apb`` (reset value, bits 31:1), ``test=whold_resets``: a write
+       and a read in the first cycle after ``rst_n`` and after ``presetn``
+   * - DR-16
+     - A held result is counted in ``RESULT_CANCEL``, so the host can no
+       longer tell a handover from real losses. A held result that a loss,
+       a mismatch or a ``WLOAD`` also discards is counted twice or not at
+       all.
+     - medium
+     - A held result is counted in neither ``WGT_UPDATE`` nor
+       ``RESULT_CANCEL``. A held result that is discarded anyway is counted
+       once in ``RESULT_CANCEL``, as without the hold.
+     - ``test=whold`` (counters over held results, a loss and a ``WLOAD``),
+       ``test=whold_edge``: a ``WLOAD`` in a held result's commit cycle and
+       a loss during a held result
+   * - DR-17
+     - Spare gates reconnected by metal can break the antenna rule on long
+       new wires, and a spare flop must be clocked to serve as ``WHOLD``.
+     - medium
+     - Spare flops sit on clock leaves from the start, and the ECO repairs
+       antennas with layer changes or spare diodes.
+     - ``make eco-top`` and the ECO's sign-off run

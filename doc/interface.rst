@@ -142,7 +142,8 @@ alone does.
    * - ``rst_n`` low, ``presetn`` high
      - Every clk domain register takes its reset value: the scheduler, the
        reference generator, the normalizer, the counters, the sequencer, the
-       weights (each 128 + 0j) and the transmit pass-through (all zero).
+       weights (each 128 + 0j), the weight hold (clear) and the transmit
+       pass-through (all zero).
        ``est_ready`` is low while the clk domain is in reset, which ends
        two or three edges after ``rst_n`` rises. The sequencer restarts a power-up (see Power
        sequencing), so the partitions are reset too. The APB slave stays
@@ -152,9 +153,10 @@ alone does.
    * - ``presetn`` low, ``rst_n`` high
      - The APB slave and its pclk registers (``SCRATCH``) take their reset
        values, an access in progress is abandoned and ``apb_pready`` is held
-       low until ``presetn`` is released. Tracking, weights and the power
-       state are not disturbed. A clk domain access that was abandoned is
-       either completed in the clk domain or not at all, never twice.
+       low until ``presetn`` is released. Tracking, weights, the weight hold
+       and the power state are not disturbed. A clk domain access that was
+       abandoned is either completed in the clk domain or not at all, never
+       twice.
    * - partition reset
      - Driven only by the sequencer. Clears the partition's port registers,
        packer, read path, datapath, block index and fill counter. The two
@@ -536,6 +538,67 @@ demodulator find headers before the first update. ``WLOAD`` copies the
 sixteen ``WINIT`` registers into the weights with a ``wgt_update`` strobe,
 which lets the host point the beam after a reset or a long power-down.
 
+Weight hold
+~~~~~~~~~~~
+
+While a terminal hands over between satellites, you can keep the present
+weights and let the tracker go on correlating by setting bit 0 of ``WHOLD``.
+The partitions keep their running sums, so the first result after you clear
+the hold already rests on the last 64 blocks. A power-down (``PWR_CMD`` = 1)
+stops the updates too, but it resets the partitions, and their weights are
+good again only after 64 new blocks.
+
+While the hold is set, a result that would commit is held instead. It
+changes neither ``wgt_data`` nor ``WGT``, raises no ``wgt_update``, is
+counted in neither ``WGT_UPDATE`` nor ``RESULT_CANCEL``, and is dropped,
+never applied later. The first result that commits after you clear the hold
+is applied. A result that is discarded for one of the reasons above is
+counted once in ``RESULT_CANCEL``, held or not, and a zero-energy result is
+counted in ``ZERO_ENERGY`` as usual. ``WLOAD`` loads the weights from
+``WINIT`` with a ``wgt_update`` strobe whatever the hold. ``rst_n`` clears
+the hold. ``presetn``, the power commands, every power state and a loss of
+power-good leave it unchanged.
+
+A write to ``WHOLD`` takes effect at one edge W, before its APB access
+completes. It is the edge at which a ``WLOAD`` write would take effect whose
+setup phase was sampled at the same ``pclk`` edge. A result's *commit edge*
+C is the edge that ends its commit cycle, at which ``wgt_data`` takes the
+weights. The normalizer decides with the hold as it stands in the commit
+cycle, so a write is seen by the results whose commit edge comes after W:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Commit edge
+     - Hold used
+     - Write of 1 (set)
+     - Write of 0 (clear)
+   * - C = W - 1
+     - before the write
+     - applied
+     - held
+   * - C = W
+     - before the write
+     - applied
+     - held
+   * - C = W + 1
+     - as written
+     - held
+     - applied
+
+The sixteen weights and the strobe follow from one decision and are written
+at one edge, so a result is applied whole or not at all.
+
+A ``WLOAD`` write that takes effect at edge E raises the load in the next
+cycle, the weights change at edge E + 1 and ``wgt_update`` is high in the
+cycle after that. A ``WHOLD`` write cannot meet a ``WLOAD`` in one cycle,
+because the APB slave carries one clk domain access at a time and each
+reaches the registers in a single cycle. The next access reaches them only
+after the previous one has completed on ``pclk`` and a new request has
+crossed into ``clk``, many cycles later. The load does not depend on the
+hold in any case.
+
 Power sequencing
 ----------------
 
@@ -628,9 +691,9 @@ up by themselves. The latch is set by ``rst_n``. While ``test_mode`` is high,
 the clamps are open, the partition reset follows the ``rst_n`` pin and
 ``trk_pwr_req`` is high, whatever the sequencer's registers hold.
 
-Weights are held through every power state. The scheduler counts a window
-as valid only when all its rows were completed after the partitions left
-``UP_OPEN`` (see Windows).
+Weights and ``WHOLD`` are kept through every power state. The scheduler
+counts a window as valid only when all its rows were completed after the
+partitions left ``UP_OPEN`` (see Windows).
 
 APB registers
 -------------
@@ -697,6 +760,12 @@ handshake, and completes within 12 ``pclk`` cycles.
      - WO
      -
      - 1: load the weights from ``WINIT``; other values are ignored; reads 0
+   * - 0x11C
+     - ``WHOLD``
+     - RW
+     - 0
+     - [0] hold the weights (see Weight hold); bits 31:1 read 0 and ignore
+       writes
    * - 0x140 + 4e
      - ``WINIT`` e
      - RW

@@ -72,7 +72,10 @@ set part_aspect 1.2
 set part_aspect_tolerance 0.05
 # Placed over synthesized cell area, scan twins included, measured on the last placement. Update
 # it when the placed utilization leaves the tolerance.
-set part_place_growth 1.17
+set part_place_growth 1.22
+# The core keeps 232 rows, which with the margins gives the die height of 892.08 um that lines up
+# the top's TopMetal2 lanes over both rows of partitions (below); the width follows from the area.
+set part_core_rows 232
 set part_core_margin {6.72 7.56}
 set part_sram_halo {10.0 20.0}
 set part_port_side east

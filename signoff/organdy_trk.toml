@@ -116,6 +116,6 @@ reason = "the pin closes the clamps through gates alone and sets the power-loss 
 # its middle, 1 um inside the edge. The lists are written by
 # scripts/supply_sources.py from the top's placed DEF.
 [power]
-sources.VDD = [["TopMetal2", 1597.92, 2099.0], ["TopMetal2", 2602.08, 2099.0], ["TopMetal2", 1597.92, 1.0], ["TopMetal2", 2602.08, 1.0]]
-sources.VDD_TRK = [["TopMetal2", 563.04, 2099.0], ["TopMetal2", 3636.96, 2099.0], ["TopMetal2", 563.04, 1.0], ["TopMetal2", 3636.96, 1.0]]
-sources.VSS = [["TopMetal2", 1095.84, 2099.0], ["TopMetal2", 3104.16, 2099.0], ["TopMetal2", 1095.84, 1.0], ["TopMetal2", 3104.16, 1.0]]
+sources.VDD = [["TopMetal2", 1610.88, 2099.0], ["TopMetal2", 2589.12, 2099.0], ["TopMetal2", 1610.88, 1.0], ["TopMetal2", 2589.12, 1.0]]
+sources.VDD_TRK = [["TopMetal2", 576.0, 2099.0], ["TopMetal2", 3624.0, 2099.0], ["TopMetal2", 576.0, 1.0], ["TopMetal2", 3624.0, 1.0]]
+sources.VSS = [["TopMetal2", 1121.76, 2099.0], ["TopMetal2", 3078.24, 2099.0], ["TopMetal2", 1121.76, 1.0], ["TopMetal2", 3078.24, 1.0]]

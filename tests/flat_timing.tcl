@@ -98,11 +98,39 @@ foreach corner $corners {
 if {[llength [lsort -unique $spef_files]] == 1} {
   puts "$label: note: one extraction stands at both corners"
 }
-report_parasitic_annotation > $report_dir/annotation.txt
+report_parasitic_annotation -report_unannotated > $report_dir/annotation.txt
 set handle [open $report_dir/annotation.txt]
 set annotation [read $handle]
 close $handle
-if {[regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated] && $unannotated > 0} {
+# Count the drivers without parasitics, outputs that drive no net aside
+# A spare cell's output is such a pin until an ECO puts it to use.
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]} {
+  fault "no count of unannotated drivers in $report_dir/annotation.txt"
+}
+set unannotated 0
+set open_outputs 0
+set section ""
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found [0-9]+ (partially )?unannotated} $name -> partial]} {
+    set section [expr {$partial eq "" ? "whole" : "partial"}]
+    continue
+  }
+  if {$name eq "" || $section ne "whole"} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] && [catch {get_full_name [get_nets -quiet -of_objects $pin]}]} {
+    incr open_outputs
+  } else {
+    incr unannotated
+  }
+}
+if {$open_outputs + $unannotated != $listed} {
+  fault "$listed unannotated drivers counted, [expr {$open_outputs + $unannotated}] read"
+}
+puts "$label: $open_outputs unconnected outputs, $unannotated other drivers without parasitics"
+if {$unannotated > 0} {
   fault "$unannotated drivers have no parasitics"
 }
 if {$estimated} {

@@ -15,10 +15,11 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core for the utilization once placed
-# The growth factor stands for the buffers that placement adds to the netlist.
+# The growth factor stands for the buffers that placement adds to the netlist. The height is
+# fixed, and the width takes the area.
 set core_area [expr {($macro_area + $cell_area * $part_place_growth) / $part_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $part_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_height [expr {$row_height * $part_core_rows}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 lassign $part_core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
