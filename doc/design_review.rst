@@ -261,6 +261,7 @@ Weight hold
      - Spare gates reconnected by metal can break the antenna rule on long
        new wires, and a spare flop must be clocked to serve as ``WHOLD``.
      - medium
-     - Spare flops sit on clock leaves from the start, and the ECO repairs
-       antennas with layer changes or spare diodes.
+     - The top's spare flops sit on ``clk`` leaves from the start, and the
+       ECO repairs an antenna violation on a touched net with a spare diode
+       of the nearest group and a new route of that net.
      - ``make eco-top`` and the ECO's sign-off run
