@@ -245,12 +245,25 @@ clean:
 FORCE:
 
 # Every level from its sources to GDS and a whole sign-off run, one level at
-# a time, then the project's own checks on the final netlists and the views
+# a time, then the ECO of the top and its run, the project's own checks on the
+# final netlists, before and after the ECO, and the views
 signoff:
 	@$(MAKE) --no-print-directory signoff-part
 	@$(MAKE) --no-print-directory signoff-top
+	@$(MAKE) --no-print-directory signoff-eco-part
+	@$(MAKE) --no-print-directory signoff-eco
 	@$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory eco-checks
 	@$(MAKE) --no-print-directory views
+
+# The top's hand-off views are those of its layout after the ECO
+VIEWS_TOP_LAYOUT ?= $(BUILD)/eco/pnr
+VIEWS_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_eco
 
 # Layout after placement, views for integration, and the project's own checks
 include flow/trk_part.mk flow/organdy_trk.mk flow/views.mk tests/checks.mk
+
+# The ECO's rules, except in the patched copy that they write
+ifeq ($(wildcard .eco_copy),)
+include eco/eco.mk
+endif

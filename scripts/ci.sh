@@ -49,11 +49,30 @@ layout_lane() {
   done
 }
 
-# Run the three lanes side by side, four threads each
-lanes=(trk_part organdy_trk layout)
+# Judge the design, bench, coverage and mutants of the top with the ECO's patch applied, in the
+# patched copy that make writes
+eco_lane() {
+  if step eco "patched copy" make --no-print-directory eco-tree; then
+    local tree
+    tree=$(make --no-print-directory -s print-eco-tree)
+    if step eco "function organdy_trk after the ECO" bash -c "cd '$tree' && signoff run signoff/organdy_trk.toml \
+      -j 4 --only design,bench,coverage --out build/ci/organdy_trk_eco.function"; then
+      step eco "mutants organdy_trk after the ECO" bash -c "cd '$tree' && signoff run signoff/organdy_trk.toml \
+        -j 4 --only mutants --out build/ci/organdy_trk_eco.mutants"
+    else
+      echo "failed mutants organdy_trk after the ECO (not run, the bench failed)" >>"$log_dir/eco.tally"
+    fi
+  else
+    echo "failed function organdy_trk after the ECO (no patched copy)" >>"$log_dir/eco.tally"
+  fi
+}
+
+# Run the four lanes side by side, four threads each
+lanes=(trk_part organdy_trk layout eco)
 function_lane trk_part >"$log_dir/trk_part.log" 2>&1 &
 function_lane organdy_trk >"$log_dir/organdy_trk.log" 2>&1 &
 layout_lane >"$log_dir/layout.log" 2>&1 &
+eco_lane >"$log_dir/eco.log" 2>&1 &
 wait
 
 # Print each lane's log, and count its steps

@@ -102,8 +102,9 @@ report_parasitic_annotation -report_unannotated > $report_dir/annotation.txt
 set handle [open $report_dir/annotation.txt]
 set annotation [read $handle]
 close $handle
-# Count the drivers without parasitics, outputs that drive no net aside
-# A spare cell's output is such a pin until an ECO puts it to use.
+# Count the drivers without parasitics, outputs that drive nothing aside
+# A spare cell's output is such a pin until an ECO puts it to use, and so is a gate whose loads an
+# ECO moved to another net.
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]} {
   fault "no count of unannotated drivers in $report_dir/annotation.txt"
 }
@@ -120,7 +121,10 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {[llength $pin] && [catch {get_full_name [get_nets -quiet -of_objects $pin]}]} {
+  if {[llength $pin] && [catch {set net [get_nets -quiet -of_objects $pin]; get_full_name $net}]} {
+    incr open_outputs
+  } elseif {[llength $pin] && [llength [get_pins -quiet -of_objects $net]] == 1 &&
+            ![llength [get_ports -quiet -of_objects $net]]} {
     incr open_outputs
   } else {
     incr unannotated
@@ -129,7 +133,7 @@ foreach line [split $annotation "\n"] {
 if {$open_outputs + $unannotated != $listed} {
   fault "$listed unannotated drivers counted, [expr {$open_outputs + $unannotated}] read"
 }
-puts "$label: $open_outputs unconnected outputs, $unannotated other drivers without parasitics"
+puts "$label: $open_outputs outputs that drive nothing, $unannotated other drivers without parasitics"
 if {$unannotated > 0} {
   fault "$unannotated drivers have no parasitics"
 }
