@@ -102,9 +102,9 @@ report_parasitic_annotation -report_unannotated > $report_dir/annotation.txt
 set handle [open $report_dir/annotation.txt]
 set annotation [read $handle]
 close $handle
-# Count the drivers without parasitics, outputs that drive nothing aside
+# Count the drivers without parasitics, outputs and inputs that drive nothing aside
 # A spare cell's output is such a pin until an ECO puts it to use, and so is a gate whose loads an
-# ECO moved to another net.
+# ECO moved to another net, or an input port that the logic leaves unread.
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]} {
   fault "no count of unannotated drivers in $report_dir/annotation.txt"
 }
@@ -121,10 +121,13 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
+  set port [get_ports -quiet $name]
   if {[llength $pin] && [catch {set net [get_nets -quiet -of_objects $pin]; get_full_name $net}]} {
     incr open_outputs
   } elseif {[llength $pin] && [llength [get_pins -quiet -of_objects $net]] == 1 &&
             ![llength [get_ports -quiet -of_objects $net]]} {
+    incr open_outputs
+  } elseif {[llength $port] && [get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
     incr open_outputs
   } else {
     incr unannotated
