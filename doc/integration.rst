@@ -328,19 +328,19 @@ width; the block holds nothing of yours within 5 um of a pin's sides.
      - At 1.25 times (mA)
      - Density at 1.25 times (mA/um)
    * - VDD
-     - 1,597.92 and 2,602.08, the spine's quarter points
+     - 1,610.88 and 2,589.12, the spine's quarter points
      - 10
      - 3.40 to 3.75
      - 4.68 at most
      - 0.47
    * - VDD_TRK
-     - 563.04 and 3,636.96, over the partitions' middles
+     - 576.00 and 3,624.00, over the partitions' middles
      - 12
      - 4.16 to 4.18
      - 5.23 at most
      - 0.44
    * - VSS
-     - 1,095.84 and 3,104.16, the partitions' inner edges
+     - 1,121.76 and 3,078.24, the partitions' inner edges
      - 20
      - 7.48 to 8.08
      - 10.10 at most
@@ -563,6 +563,11 @@ each ``scan_out`` bit has a known value after ``rst_n`` also in functional
 mode. Both stages of each synchronizer stand next to each other in their
 chain.
 
+The spare flops (54 in the top, 56 in each partition) are on no chain. Their
+scan pins and reset are tied low, so they hold 0 through a test. A spare flop
+that a late change puts to use stays off the chains too, so count it among
+the flops that the patterns do not reach.
+
 Set up the tester as follows.
 
 .. list-table::
@@ -633,6 +638,35 @@ gives the figures below on the layout of commit ``0581f6f``
 ``make sim-scan`` shifts a pattern through all 19 chains of the final
 netlists and checks it at ``scan_out``.
 
+Late changes
+------------
+
+Both levels hold groups of spare cells (the plan's section Spare cells), so
+a late change can be made in metal alone, on the layout of a release. The
+views list them with their places in ``<level>_spares.csv``. The weight hold
+of release 1.4 was made in this way, and the steps are those you would
+follow for another change:
+
+1. Write the change as RTL and tests, and keep it as a patch in ``eco/``.
+   The release's own RTL, tests and layout scripts stay as they are, so that
+   ``make`` rebuilds the released database.
+2. ``make eco-tree`` applies the patch to a copy of the project in
+   ``build/eco/tree``, and ``make eco-synth`` synthesizes the changed RTL as
+   the release's was synthesized.
+3. ``make eco-top`` compares the routed netlist with that synthesis
+   endpoint by endpoint, finds the nets where a small function of existing
+   nets and the new registers makes every changed endpoint right, proves
+   each such change with a solver, maps the new logic onto the spare kinds
+   and wires it to the nearest free spares. Only the touched nets are routed
+   again. No cell is added, removed, moved or resized.
+4. ``make signoff-eco`` runs the whole sign-off of the changed top from the
+   patched copy, with the top's limits and a ``[frozen]`` check against the
+   released database, and ``make eco-checks`` runs the project's own checks
+   on its netlist.
+
+A change that needs more than the spares near it, a new clock gate, or a
+new port needs a new layout instead.
+
 Views
 -----
 
@@ -681,4 +715,8 @@ and ``fast`` and the modes ``func``, ``trk_off`` (top only) and ``shift``.
      - the top's netlist instantiates ``trk_part`` by name, so read both. For
        power-aware simulation take the ``.pg.v`` netlists with the UPF.
 
-The netlists leave out cells without signal pins, such as fillers.
+The netlists leave out cells without signal pins, such as fillers. The
+spare lists ``organdy_trk_spares.csv`` and ``trk_part_spares.csv`` give every
+spare cell with its group and place, in micrometres from the level's
+origin; after an ECO the used spares are still listed, since their places
+are unchanged.

@@ -461,11 +461,11 @@ and their vias, are opened 5 um either side of it, so that the chip reaches
 the pin without crossing another rail's metal. Each rail enters where its
 current is drawn and returned:
 
-- VDD at the quarter points of the spine (x = 1,597.92 and 2,602.08 um),
+- VDD at the quarter points of the spine (x = 1,610.88 and 2,589.12 um),
   whose always-on logic draws it;
-- VDD_TRK over the middle of each partition (x = 563.04 and 3,636.96 um);
+- VDD_TRK over the middle of each partition (x = 576.00 and 3,624.00 um);
 - VSS, which returns both, at the partitions' inner edges, between the two
-  (x = 1,095.84 and 3,104.16 um).
+  (x = 1,121.76 and 3,078.24 um).
 
 A tap's width is sized for a quarter of its rail's current at 1.25 times the
 workload's power, at no more than 0.5 mA/um, a thirty-second of the kit's DC
@@ -473,6 +473,60 @@ limit of 16 mA/um for TopMetal2, and 10 um at least: VDD 10 um (4.4 mA),
 VDD_TRK 12 um (5.2 mA), VSS 20 um (9.6 mA). The power grid script
 (``flow/organdy_trk/pdn.tcl``) finds the straps, the partitions and the
 edges by query and draws the taps after the grid.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a late change can be made
+in metal alone. A group holds what a change of a few gates needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - For
+   * - 2 x ``sg13g2_sdfrbpq_1``
+     - a register bit with reset, the kind the flow already uses; its scan
+       multiplexer gives it an enable
+   * - ``sg13g2_mux2_1``
+     - a read-data bit or a register's enable
+   * - 2 x ``sg13g2_nand2_1``, 2 x ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
+       ``sg13g2_or2_1``
+     - address decodes and gated enables
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - compares and parity
+   * - 2 x ``sg13g2_inv_1``
+     - polarity
+   * - ``sg13g2_buf_4``
+     - a long net or a hold fix
+   * - 2 x ``sg13g2_antennanp``, unconnected
+     - antenna repair on the new wires
+   * - ``sg13g2_tielo``, one for every eight inputs
+     - every input held low
+
+After the last global placement each tile of the core at a pitch of 170 um
+(partition) or 450 um (top) that holds at least ten logic cells gets one
+group. The group stands at the logic cell nearest the tile's logic centroid,
+and legalization then places it among that logic, within about 50 um. Tiles
+without logic, such as the top's arms and the SRAMs, get none. At these
+pitches 28 groups in the partition and 27 in the top give 392 and 378 spare
+gates and flops, 2.2% and 2.3% of each level's logic cells without buffers.
+
+A tile's group serves its own logic, so the farthest logic cell lies about
+a pitch from a group: at most about 0.7 times the pitch inside a tile, more
+at a tile whose logic is crowded on one side. In release 1.3 that is 277 um
+in the partition (beside the south-west SRAM) and 435 um in the top (a clock
+trunk buffer in the east arm). ``make check-spares`` measures it on each
+level's final layout, against bounds of 300 and 500 um.
+
+The gates, tie cells, diodes and tie nets are held from repair. The flops
+are left free, since the tree builder cannot take a held sink. In the top
+they hang on ``clk`` leaves from the start, so that a metal-only change that
+uses one adds no sink to the tree, whose balance was drawn by hand. In the
+partition their clock pins are tied instead: there they took the tree's
+clock arrival at the slow corner from 0.99 to 1.04 ns, which the top's trunk would have to follow,
+and a tied flop can still join a leaf with room under the fanout limit of
+eight. Spare flops stay off the scan chains.
 
 Static IR drop
 ~~~~~~~~~~~~~~
