@@ -9,10 +9,13 @@ VDD_TRK, which an off-chip load switch provides under the block's control.
 Every port is registered inside the block.
 
 Figures that depend on the layout come from the clean build and sign-off
-run of commit ``0581f6f``, release 1.2 (``make signoff``, recorded in
-``runs/signoff.csv`` and in the record ``clock_trunk`` of ``runs/``), and each
-names the report that gave it. Release 1.2 changed the top's clock tree
-alone; the pins, the supplies and the partitions are unchanged.
+run of commit ``216a22f`` (``make signoff``, recorded in ``runs/signoff.csv``
+and in the records ``spares`` and ``eco_whold`` of ``runs/``), and each names
+the report that gave it. That commit is release 1.3, which added spare cells
+to both levels and widened the partition to 1,091.52 um, and release 1.4,
+which added the weight hold (``WHOLD``) as a metal-only ECO on release 1.3's
+top. The pins are unchanged; the supply taps moved with the partitions'
+inner edges (section Supplies).
 
 Pins
 ----

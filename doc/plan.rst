@@ -414,8 +414,11 @@ SRAMs 199,591 um^2, 492,437 um^2 in all (sign-off run recorded in
 ``runs/signoff.csv``). At 52% that needs a core of 947,000 um^2. The core
 margins (6.72 um at the sides, 7.56 um at top and bottom) and about 3% for
 late repair bring the die to at most 1,000,000 um^2,
-which is the partition's outline goal in its limits. The built die is
-1,065.6 x 892.08 um (950,600 um^2, 1.19:1), with the core at 53.4%.
+which is the partition's outline goal in its limits. Since release 1.3 the
+core holds the spare cells too, and keeps 232 rows: the die's height of
+892.08 um lines up the top's TopMetal2 lanes over both rows of partitions
+(section Block outline), so the width takes the area. The built die is
+1,091.52 x 892.08 um (973,723 um^2, 1.22:1), with the core at 52.9%.
 
 The two SRAMs do not fit along one edge (784 + 417 um against 1,100 um less
 the halos). In the master, ``u_part0``, the 512x64 lies along the outer north
@@ -434,7 +437,8 @@ Block outline
 
 Two partitions and the channel between them set the height: 2 x 915 um plus
 a 270 um channel is 2,100 um. At 2:1 the block is 4,200 um wide, which leaves
-a 2,000 um spine between the partition columns. The die is then
+a 2,000 um spine between the partition columns (1,956.48 um between the
+built partitions of release 1.3). The die is then
 8,820,000 um^2, within the block's outline goal of at most 8,900,000 um^2 in
 its limits. The spine holds all top
 logic near its centre, so that the broadcast and gather paths to the four
@@ -509,13 +513,13 @@ After the last global placement each tile of the core at a pitch of 170 um
 group. The group stands at the logic cell nearest the tile's logic centroid,
 and legalization then places it among that logic, within about 50 um. Tiles
 without logic, such as the top's arms and the SRAMs, get none. At these
-pitches 28 groups in the partition and 27 in the top give 392 and 378 spare
-gates and flops, 2.2% and 2.3% of each level's logic cells without buffers.
+pitches 28 groups in the partition and 29 in the top give 392 and 406 spare
+gates and flops, 2.2% and 2.5% of each level's logic cells without buffers.
 
 A tile's group serves its own logic, so the farthest logic cell lies about
 a pitch from a group: at most about 0.7 times the pitch inside a tile, more
-at a tile whose logic is crowded on one side. In release 1.3 that is 277 um
-in the partition (beside the south-west SRAM) and 435 um in the top (a clock
+at a tile whose logic is crowded on one side. In release 1.3 that is 247 um
+in the partition (beside the south-west SRAM) and 477 um in the top (a clock
 trunk buffer in the east arm). ``make check-spares`` measures it on each
 level's final layout, against bounds of 300 and 500 um.
 

@@ -228,8 +228,37 @@ that of the cells and macros, in um^2.
      - 0
      - 0
      - 441,759
+   * - `spares <spares.rst>`_
+     - ``trk_part``
+     - clean build and sign-off of commit ``216a22f``, spare cells, core
+       widened at a fixed height
+     - +1.017
+     - 0.0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 300,238
+   * - `spares <spares.rst>`_
+     - ``organdy_trk``
+     - clean build and sign-off of commit ``216a22f``, spare cells, delay
+       cells on thin input hold paths
+     - +1.073
+     - 0.0
+     - +0.063 (fast, shift)
+     - 0
+     - 0
+     - 449,269
+   * - `eco_whold <eco_whold.rst>`_
+     - ``organdy_trk``
+     - the same build, the weight hold as a metal-only ECO and its sign-off
+     - +1.072
+     - 0.0
+     - +0.063 (fast, shift)
+     - 0
+     - 0
+     - 449,269
 
 The record `ir <ir.rst>`_ gives the static drop of every rail at both levels
-for the edge feed of release 1.0 and the taps of releases 1.1 and 1.2, and
+for the edge feed of release 1.0 and the taps of releases 1.1, 1.2 and 1.3, and
 `power_cycle <power_cycle.rst>`_ the clamp and power-cycle results of the
 release 1.0 build.

@@ -325,7 +325,76 @@ VDD_TRK 4.16 to 4.18 mA, VSS 7.48 to 8.08 mA (30.93 mA in all), at most 0.51
 mA/um at 1.25 times the power. Every rail passes both limits, so no local
 repair was made.
 
-The maps below are those of release 1.2. They show the worst drop in each
+Release 1.3
+-----------
+
+Release 1.3 (commit ``216a22f``) added spare cells to both levels and widened
+the partition to 1,091.52 um, which moved the partitions' inner edges and
+with them the VDD and VSS taps and the VDD_TRK taps over the partitions'
+middles. The figures come from the clean sign-off run of that commit, read by
+``make ir-figures``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Release 1.2 (mV)
+     - Release 1.3 (mV)
+     - Release 1.3 (%)
+     - At 1.25 times the power (mV)
+   * - ``trk_part``
+     - VDD_TRK
+     - 0.283
+     - 0.341
+     - 0.028
+     - 0.426
+   * - ``trk_part``
+     - VSS
+     - 0.293
+     - 0.270
+     - 0.023
+     - 0.338
+   * - ``organdy_trk``
+     - VDD
+     - 4.722
+     - 4.663
+     - 0.389
+     - 5.829
+   * - ``organdy_trk``
+     - VDD_TRK
+     - 0.560
+     - 0.573
+     - 0.048
+     - 0.716
+   * - ``organdy_trk``
+     - VSS
+     - 4.457
+     - 4.190
+     - 0.349
+     - 5.237
+   * - both levels
+     - VSS
+     - 4.750
+     - 4.460
+     - 0.372
+     - 5.575
+   * - both levels
+     - VDD_TRK
+     - 0.843
+     - 0.914
+     - 0.076
+     - 1.142
+
+The worst sum of both levels is now 5.83 mV at 1.25 times the power (VDD at
+the top alone), against 24 mV. The worst point stays at the channel's west
+mouth. The taps carry VDD 3.56 to 3.91 mA (14.87 mA in all), VDD_TRK 4.26 to
+4.30 mA (17.10 mA), VSS 7.75 to 8.37 mA (31.97 mA), at most 0.52 mA/um at
+1.25 times the power against the kit's 16 mA/um. The weight hold ECO of
+release 1.4 wires 16 spare cells in metal and adds no cell, so its own
+sign-off run's drop is the same: VDD 4.66 mV, VSS 4.19 mV, VDD_TRK 0.57 mV.
+
+The maps below are those of release 1.3. They show the worst drop in each
 10 um bin of the top, from dark blue at none to red at the rail's worst. Grey bins hold no cell. The VDD_TRK
 and VSS maps carry each partition's own drop, placed in each of the four
 instances with its orientation, on top of the top's drop at that

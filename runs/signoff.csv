@@ -2,32 +2,48 @@ name,figure,value
 organdy_trk,bench_header_latency_cycles,7
 organdy_trk,bench_samples_per_cycle,1
 organdy_trk,bench_weight_latency_cycles,40
-organdy_trk,cell_area_um2,441759
+organdy_trk,cell_area_um2,449269
 organdy_trk,core_area_um2,8.43394e+06
 organdy_trk,die_area_um2,8.82e+06
 organdy_trk,excepted_endpoints,2375
 organdy_trk,exceptions,18
-organdy_trk,hold_slack_ns,0.059782
+organdy_trk,hold_slack_ns,0.063042
 organdy_trk,max_delays_ns,20.34
 organdy_trk,period_ns,8.68
-organdy_trk,power_mw,37.1202
-organdy_trk,setup_slack_ns,0.806418
+organdy_trk,power_mw,38.364
+organdy_trk,setup_slack_ns,1.07267
 organdy_trk,synth_cells,16588
 organdy_trk,timed_endpoints,39066
-organdy_trk,wire_length_um,3.52474e+06
+organdy_trk,wire_length_um,3.4751e+06
+organdy_trk_eco,bench_header_latency_cycles,7
+organdy_trk_eco,bench_samples_per_cycle,1
+organdy_trk_eco,bench_weight_latency_cycles,40
+organdy_trk_eco,cell_area_um2,449269
+organdy_trk_eco,core_area_um2,8.43394e+06
+organdy_trk_eco,die_area_um2,8.82e+06
+organdy_trk_eco,excepted_endpoints,2375
+organdy_trk_eco,exceptions,18
+organdy_trk_eco,hold_slack_ns,0.063046
+organdy_trk_eco,max_delays_ns,20.34
+organdy_trk_eco,period_ns,8.68
+organdy_trk_eco,power_mw,38.3649
+organdy_trk_eco,setup_slack_ns,1.07238
+organdy_trk_eco,synth_cells,16559
+organdy_trk_eco,timed_endpoints,39072
+organdy_trk_eco,wire_length_um,3.48431e+06
 trk_part,bench_header_latency_cycles,7
 trk_part,bench_samples_per_cycle,1
 trk_part,bench_weight_latency_cycles,40
-trk_part,cell_area_um2,292846
-trk_part,core_area_um2,922702
-trk_part,die_area_um2,950600
+trk_part,cell_area_um2,300238
+trk_part,core_area_um2,945433
+trk_part,die_area_um2,973723
 trk_part,excepted_endpoints,8
 trk_part,exceptions,5
-trk_part,hold_slack_ns,0.09212
+trk_part,hold_slack_ns,0.068101
 trk_part,max_delays_ns,2.88
 trk_part,period_ns,8.68
-trk_part,power_mw,5.0083
-trk_part,setup_slack_ns,1.08906
+trk_part,power_mw,5.13026
+trk_part,setup_slack_ns,1.01738
 trk_part,synth_cells,18226
 trk_part,timed_endpoints,12648
-trk_part,wire_length_um,775225
+trk_part,wire_length_um,782890
