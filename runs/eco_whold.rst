@@ -139,7 +139,11 @@ the patched RTL's synthesis as the reference of equivalence, and a
    faults: hold_ignored caught by bench test=wload,strong,whold (26 errors);
      hold_late caught by bench test=capture_loss,test_mode_reset,whold_edge,whold_resets (17 errors)
 
-The first line is the partition's run under the patched bench, which the
+``signoff run --release`` of the configuration on the same build, from the
+patched copy, gave SIGNOFF PASS ``organdy_trk_eco`` with 32 checks, frozen,
+faults, levels and record included.
+
+The first line of the block above is the partition's run under the patched bench, which the
 changed top's levels check reads, since the partition is tested where it
 stands. As in every run from a clean clone, the lock check found no locked
 folder beside the project to compare with (not applicable). The record check

@@ -11,6 +11,11 @@ THREADS=8 SIGNOFF_FLAGS=--record``), whose partition and top layouts are
 those of the first clean build of ``196bf73``; release 1.2's come from its
 clean build of ``0581f6f``.
 
+The release runs on that build, ``signoff run --release`` with their own
+``--out``, gave SIGNOFF PASS ``trk_part`` (29 checks) and SIGNOFF PASS
+``organdy_trk`` (30 checks), and ``make own-bad-inputs`` saw every own check
+fail on its bad input, the new spare check among them.
+
 Placement
 ---------
 
