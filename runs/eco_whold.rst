@@ -261,3 +261,15 @@ On this machine at eight threads, from release 1.3's routed top:
 The layout steps are short at this size either way; what the ECO keeps is
 the masks below the metal layers, and a change that a new placement and
 clock tree would not reproduce.
+
+Not tested
+----------
+
+The bench discards a held result on a power-good loss and on a ``WLOAD``,
+and counts each once in ``RESULT_CANCEL``, but it cannot make the four
+partitions' ``acc_valid`` differ from its pins, so a mismatch discard under
+the hold is covered by the model and the RTL's structure alone. Of the two
+bench faults, the hold seen one cycle late is caught only by
+``test=whold_edge``, whose writes are aimed at commits; the traffic case
+``whold`` writes hundreds of samples away from any commit.
+
