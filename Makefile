@@ -244,26 +244,39 @@ clean:
 
 FORCE:
 
+# The metal-only change that eco/ holds, if any: a patch beside eco.mk
+ECO_PATCH := $(wildcard eco/*.patch)
+
 # Every level from its sources to GDS and a whole sign-off run, one level at
-# a time, then the ECO of the top and its run, the project's own checks on the
-# final netlists, before and after the ECO, and the views
+# a time, the project's own checks on the final netlists, and the views. When
+# eco/ holds a change, the ECO of the top, its runs and its own checks come
+# before the views, which are then those of the layout after the ECO.
 signoff:
 	@$(MAKE) --no-print-directory signoff-part
 	@$(MAKE) --no-print-directory signoff-top
+ifneq ($(ECO_PATCH),)
 	@$(MAKE) --no-print-directory signoff-eco-part
 	@$(MAKE) --no-print-directory signoff-eco
+endif
 	@$(MAKE) --no-print-directory own-checks
+ifneq ($(ECO_PATCH),)
 	@$(MAKE) --no-print-directory eco-checks
+else
+	@echo "ECO: eco/ holds no change, so no ECO stage runs and the views are the top's own layout's"
+endif
 	@$(MAKE) --no-print-directory views
 
-# The top's hand-off views are those of its layout after the ECO
+ifneq ($(ECO_PATCH),)
 VIEWS_TOP_LAYOUT ?= $(BUILD)/eco/pnr
 VIEWS_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_eco
+endif
 
 # Layout after placement, views for integration, and the project's own checks
 include flow/trk_part.mk flow/organdy_trk.mk flow/views.mk tests/checks.mk
 
-# The ECO's rules, except in the patched copy that they write
+# The ECO's rules, when eco/ holds a change, except in the patched copy that they write
+ifneq ($(ECO_PATCH),)
 ifeq ($(wildcard .eco_copy),)
 include eco/eco.mk
+endif
 endif

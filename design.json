@@ -86,11 +86,11 @@
       "+test=late,restart +verilator+error+limit+100",
       "+test=rst +verilator+error+limit+100",
       "+test=power +verilator+error+limit+100",
-      "+test=wload,strong +verilator+error+limit+100",
+      "+test=wload,strong,whold +verilator+error+limit+100",
       "+test=plcode,history +verilator+error+limit+100",
       "+test=apb +verilator+error+limit+100",
       "+test=resets +verilator+error+limit+100",
-      "+test=capture_loss,test_mode_reset +verilator+error+limit+100"
+      "+test=capture_loss,test_mode_reset,whold_edge,whold_resets +verilator+error+limit+100"
     ]
   },
   "spec": "doc/interface.rst",

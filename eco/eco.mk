@@ -1,8 +1,11 @@
 # Metal-only ECO of the top on the released layout
+# The Makefile includes these rules only when eco/ holds one patch (ECO_PATCH).
 
 ECO_DIR := $(BUILD)/eco
 ECO_TREE := $(ECO_DIR)/tree
-ECO_PATCH := eco/whold.patch
+ifneq ($(words $(ECO_PATCH)),1)
+$(error eco/ holds $(words $(ECO_PATCH)) patches, and an ECO applies one)
+endif
 ECO_SYNTH := $(ECO_DIR)/build/synth/$(TOP)/synth.v
 ECO_PNR := $(ECO_DIR)/pnr
 ECO_FINAL_DEF := $(ECO_PNR)/final.def

@@ -151,6 +151,13 @@ def write_case(path, case, outcome, command):
         lines.append(f"# {update.label}, near sample {update.sample}")
         lines.append("weights " + " ".join(f"{word:05x}" for word in update.words))
 
+    # Name the results that the hold kept from the weights
+    if outcome.held:
+        lines.append("# results held by WHOLD")
+    for update in outcome.held:
+        lines.append(f"# {update.label}, near sample {update.sample}: "
+                     + " ".join(f"{word:05x}" for word in update.words))
+
     # Give the partition results in order of acc_valid as comments, for a bench that probes them
     lines.append("# expected partition results")
     for index, (label, results) in enumerate(outcome.results):

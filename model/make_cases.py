@@ -19,6 +19,7 @@ PWR_STATUS = 0x104
 PWR_ERR = 0x108
 PL_CODE = 0x110
 WLOAD = 0x118
+WHOLD = 0x11C
 WINIT = 0x140
 WGT = 0x180
 SCRATCH = 0x004
@@ -362,8 +363,87 @@ def strong():
     return builder.finish(math.floor(last.start) + 600)
 
 
+def whold():
+    builder = Builder("whold", "weight hold over results, WLOAD, a loss, a power cycle and both resets",
+                      seed=25, frequency=-340, phase=0.56, switch=(300, 700))
+    builder.signal.steer(0, azimuth=1.1, elevation=0.6)
+
+    # Set the hold after frame 1's first pilot, with bits 31:1 ignored
+    frames = [builder.send(1000.15, pls(25), "frame 1")]
+    quiet = math.floor(frames[0].start) + 4000
+    builder.write(quiet, WHOLD, 0xFFFFFFFF)
+    builder.read(quiet, WHOLD)
+    builder.read(quiet, WGT + 4 * 2)
+
+    # Load WINIT under the hold
+    frames.append(builder.send(next_start(frames[0]), pls(25), "frame 2 (held)"))
+    quiet = math.floor(frames[1].start) + 4000
+    builder.read(quiet, WGT + 4 * 2)
+    builder.read(quiet, counter("WGT_UPDATE"))
+    for element in range(16):
+        real = int(builder.random.integers(-300, 300))
+        imaginary = int(builder.random.integers(-300, 300))
+        builder.write(quiet, WINIT + 4 * element, (imaginary & 0x3FF) << 10 | real & 0x3FF)
+    builder.write(quiet, WLOAD, 1)
+    builder.read(quiet + 900, WGT + 4 * 5)
+
+    # Drop power-good under the hold
+    frames.append(builder.send(next_start(frames[1]), pls(25), "frame 3 (held)"))
+    loss_sample = math.floor(frames[2].start) + 4000
+    builder.case.add(PowerLoss(loss_sample, 300))
+    frames.append(builder.send(next_start(frames[2]), pls(25), "frame 4 (held)"))
+    quiet = math.floor(frames[3].start) + 1000
+    builder.read(quiet, PWR_ERR)
+    builder.write(quiet, PWR_ERR, 4)
+    builder.read(quiet, WHOLD)
+    builder.read(quiet, WGT + 4 * 5)
+
+    # Power down and up under the hold
+    down = math.floor(frames[3].start) + 4000
+    builder.write(down, PWR_CMD, 1)
+    builder.read(down + 1000, PWR_STATUS)
+    builder.read(down + 1000, WHOLD)
+    frames.append(builder.send(next_start(frames[3]), pls(25), "frame 5 (partitions off)"))
+    builder.write(math.floor(frames[4].start) + 4000, SCRATCH, 0x5CA1AB1E)
+    sixth_start = next_start(frames[4])
+    builder.write(math.floor(sixth_start), PWR_CMD, 2)
+    frames.append(builder.send(sixth_start, pls(25), "frame 6 (header rows before power-up, held)",
+                               exempt=True))
+
+    # Reset the APB slave alone under the hold
+    builder.case.add(Preset(math.floor(frames[5].start) + 4000, 10))
+    frames.append(builder.send(next_start(frames[5]), pls(25), "frame 7 (held until pilot 2)"))
+    quiet = math.floor(frames[6].start) + 4000
+    builder.read(quiet, SCRATCH)
+    builder.read(quiet, WHOLD)
+    builder.read(quiet, WGT + 4 * 5)
+    builder.read(quiet, counter("WGT_UPDATE"))
+    builder.read(quiet, counter("RESULT_CANCEL"))
+
+    # Clear the hold, so pilot 2 goes through
+    builder.write(quiet, WHOLD, 0xFFFFFFFE)
+    builder.read(quiet, WHOLD)
+    frames.append(builder.send(next_start(frames[6]), pls(25), "frame 8"))
+    quiet = math.floor(frames[7].start) + 4000
+    builder.read(quiet, WGT + 4 * 2)
+    builder.write(quiet, WHOLD, 1)
+    builder.read(quiet, WHOLD)
+
+    # Reset the clk domain in mid-traffic under the hold, then restart the stream
+    frames.append(builder.send(next_start(frames[7]), pls(25), "frame 9 (header held)"))
+    reset_sample = math.floor(frames[8].start) + 1000
+    builder.case.add(Reset(reset_sample, 24))
+    builder.restart(reset_sample + 1300)
+    builder.read(reset_sample + 2800, WHOLD)
+    builder.read(reset_sample + 2800, WGT + 4 * 2)
+    builder.read(reset_sample + 2800, WGT)
+    frames.append(builder.send(next_start(frames[8]), pls(25), "frame 10"))
+    last = builder.send(next_start(frames[9]), pls(25), "frame 11", length=HEADER_SYMBOLS * 3)
+    return builder.finish(math.floor(last.start) + 600)
+
+
 CASES = (workload, dr1_offset, dr2_8psk_normal, dr2_32apsk_normal, dr2_short, dr3_slip, late, rst,
-         power, restart, wload, plcode, history, strong)
+         power, restart, wload, plcode, history, strong, whold)
 
 
 def build(function):

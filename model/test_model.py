@@ -9,7 +9,7 @@ from fractions import Fraction
 import numpy
 
 from . import make_cases, tracker
-from .case import Estimate
+from .case import Access, Estimate
 from .constants import TAPS, taps_left
 from .datapath import Smoother, farrow_matrix, interpolate, lagrange_coefficients
 from .framing import frame_symbols, pilot_count, pilot_offset
@@ -239,6 +239,21 @@ def case_counters():
         _, outcome = run_case(getattr(make_cases, name))
         for counter, value in counters.items():
             assert outcome.counters[counter] == value, f"{name} {counter} {outcome.counters[counter]}"
+
+
+@check
+def weight_hold():
+    case, outcome = run_case(make_cases.whold)
+    held = [update.label for update in outcome.held]
+    applied = [update.label for update in outcome.updates]
+    assert len(held) == 14 and not set(held) & set(applied), f"held {held}"
+
+    # Clearing lets the next result through, rst_n clears the hold and WLOAD acts under it
+    assert applied[2] == "WLOAD" and applied[3].startswith("frame 7") and "pilot 2" in applied[3]
+    hold_reads = [access.value for access in case.records
+                  if isinstance(access, Access) and not access.write and access.address == make_cases.WHOLD]
+    assert hold_reads == [1, 1, 1, 1, 0, 1, 0], f"WHOLD reads {hold_reads}"
+    assert outcome.counters["RESULT_CANCEL"] == 0 and outcome.counters["WGT_UPDATE"] == 4
 
 
 @check

@@ -14,6 +14,7 @@ from .reference import reference_symbols
 COUNTERS = ("HDR_ACCEPT", "HDR_DROP_STREAM", "HDR_DROP_OFF", "WIN_DROP", "WIN_DONE", "SLIP",
             "ZERO_ENERGY", "WGT_UPDATE", "RESULT_CANCEL")
 COUNTER_BASE = 0x200
+WHOLD = 0x11C
 IDENTIFICATION = 0x4F54524B
 NEVER = math.inf
 
@@ -64,6 +65,7 @@ class Mark:
 class Outcome:
     updates: list = field(default_factory=list)
     results: list = field(default_factory=list)
+    held: list = field(default_factory=list)
     blocks: list = field(default_factory=list)
     counters: dict = field(default_factory=dict)
     windows: list = field(default_factory=list)
@@ -117,6 +119,7 @@ class Tracker:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.weights = reset_weights()
         self.initial = reset_weights()
+        self.hold = False
         self.code = 0
         self.code_ready = 0
         self.power_errors = 0
@@ -374,6 +377,13 @@ class Tracker:
         if energy == 0:
             self.count("ZERO_ENERGY")
             return
+
+        # Drop the result under the hold, without a count
+        if self.hold:
+            self.outcome.held.append(Update(commit, self.timeline.sample_at(commit),
+                                            [pack_weight(weight) for weight in normalize(sums, energy)],
+                                            f"{window.name} read"))
+            return
         self.count("WGT_UPDATE")
         self.set_weights(commit, normalize(sums, energy), f"{window.name} read")
 
@@ -411,6 +421,7 @@ class Tracker:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.weights = reset_weights()
         self.initial = reset_weights()
+        self.hold = False
         self.code = 0
         self.code_ready = 0
         self.power_errors = 0
@@ -460,6 +471,8 @@ class Tracker:
         elif address == 0x118:
             if data == 1:
                 self.set_weights(time, self.initial, "WLOAD")
+        elif address == WHOLD:
+            self.hold = bool(data & 1)
         elif 0x140 <= address < 0x180:
             self.initial[(address - 0x140) // 4] = unpack_weight(data & 0xFFFFF)
         else:
@@ -483,6 +496,8 @@ class Tracker:
             return TIMEOUT_RESET
         if address == 0x110:
             return self.code
+        if address == WHOLD:
+            return int(self.hold)
         if 0x140 <= address < 0x180:
             return pack_weight(self.initial[(address - 0x140) // 4])
         if 0x180 <= address < 0x1C0:

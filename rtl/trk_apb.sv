@@ -92,7 +92,7 @@ module trk_apb (
   assign scratch_access = word == 10'h001;
   assign local_access = id_access || scratch_access;
   assign clk_access = (word[9:2] == 8'h10)
-                   || ((word >= 10'h044) && (word <= 10'h046))
+                   || (word[9:2] == 8'h11)
                    || (word[9:4] == 6'h05)
                    || (word[9:4] == 6'h06)
                    || ((word >= 10'h080) && (word <= 10'h088));

@@ -83,6 +83,7 @@ module trk_core
   logic [17:0]         code_x;
   logic                weight_load;
   logic [15:0][19:0]   initial_weights;
+  logic                weight_hold;
   logic                zero_energy_event;
   logic                weight_update_event;
   logic                result_cancel_event;
@@ -263,6 +264,7 @@ module trk_core
     .isolation_seen     (isolation_seen),
     .load_request       (weight_load),
     .load_weights       (initial_weights),
+    .hold               (weight_hold),
     .wgt_data           (wgt_data),
     .wgt_update         (wgt_update),
     .zero_energy_event  (zero_energy_event),
@@ -288,7 +290,8 @@ module trk_core
     .code_write     (code_write),
     .pl_code        (pl_code),
     .weight_load    (weight_load),
-    .initial_weights(initial_weights)
+    .initial_weights(initial_weights),
+    .weight_hold    (weight_hold)
   );
 
   // Partition rules

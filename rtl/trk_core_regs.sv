@@ -17,7 +17,8 @@ module trk_core_regs
   output logic                       code_write,
   output logic [17:0]                pl_code,
   output logic                       weight_load,
-  output logic [15:0][19:0]          initial_weights
+  output logic [15:0][19:0]          initial_weights,
+  output logic                       weight_hold
 );
 
   localparam logic [19:0] WINIT_RESET = 20'd128;
@@ -28,6 +29,7 @@ module trk_core_regs
   logic              select_code;
   logic              select_status;
   logic              select_load;
+  logic              select_hold;
   logic              select_initial;
   logic              select_weight;
   logic              select_counter;
@@ -47,6 +49,7 @@ module trk_core_regs
   assign select_code = word == 10'h044;
   assign select_status = word == 10'h045;
   assign select_load = word == 10'h046;
+  assign select_hold = word == 10'h047;
   assign select_initial = word[9:4] == 6'h05;
   assign select_weight = word[9:4] == 6'h06;
   assign select_counter = (word[9:4] == 6'h08) && (element <= 4'd8);
@@ -103,6 +106,15 @@ module trk_core_regs
     end
   end
 
+  // Write WHOLD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_hold <= 1'b0;
+    end else if (write & select_hold) begin
+      weight_hold <= reg_wdata[0];
+    end
+  end
+
   // Count events
   for (genvar index = 0; index < 9; index++) begin : g_counter
     trk_core_counter u_counter (
@@ -126,6 +138,9 @@ module trk_core_regs
     end
     if (select_status) begin
       read_data = {16'd0, status};
+    end
+    if (select_hold) begin
+      read_data = {19'd0, weight_hold};
     end
     if (select_initial) begin
       read_data = initial_read;
@@ -152,7 +167,7 @@ module trk_core_regs
       reg_error <= 1'b0;
     end else begin
       read_q <= reg_write ? 20'd0 : read_data;
-      reg_error <= in_range & ~(select_code | select_status | select_load | select_initial | select_weight | select_counter);
+      reg_error <= in_range & ~(select_code | select_status | select_load | select_hold | select_initial | select_weight | select_counter);
     end
   end
 

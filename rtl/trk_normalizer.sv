@@ -9,6 +9,7 @@ module trk_normalizer (
   input  logic isolation_seen,
   input  logic load_request,
   input  logic [15:0][19:0] load_weights,
+  input  logic hold,
   output logic [319:0] wgt_data,
   output logic wgt_update,
   output logic zero_energy_event,
@@ -51,6 +52,7 @@ module trk_normalizer (
   logic doomed;
   logic zero_result;
   logic commit;
+  logic held;
   logic discard;
   logic cancel_carry;
   logic [49:0] energy;
@@ -94,8 +96,9 @@ module trk_normalizer (
   assign finish = zero || step == STEP_COMMIT;
   assign lost = doomed || isolation_seen || abort;
   assign zero_result = zero && !lost;
-  assign commit = step == STEP_COMMIT && !lost && !load_request;
-  assign discard = abort || (finish && !zero_result && !commit);
+  assign held = step == STEP_COMMIT && !lost && !load_request && hold;
+  assign commit = step == STEP_COMMIT && !lost && !load_request && !hold;
+  assign discard = abort || (finish && !zero_result && !commit && !held);
 
   // Step through the schedule
   always_ff @(posedge clk or negedge rst_n) begin

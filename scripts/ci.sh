@@ -67,12 +67,18 @@ eco_lane() {
   fi
 }
 
-# Run the four lanes side by side, four threads each
-lanes=(trk_part organdy_trk layout eco)
+# Run the lanes side by side, four threads each
+# The ECO's lane runs only when eco/ holds a change.
+lanes=(trk_part organdy_trk layout)
 function_lane trk_part >"$log_dir/trk_part.log" 2>&1 &
 function_lane organdy_trk >"$log_dir/organdy_trk.log" 2>&1 &
 layout_lane >"$log_dir/layout.log" 2>&1 &
-eco_lane >"$log_dir/eco.log" 2>&1 &
+if compgen -G "eco/*.patch" >/dev/null; then
+  lanes+=(eco)
+  eco_lane >"$log_dir/eco.log" 2>&1 &
+else
+  echo "ECO lane not run: eco/ holds no change"
+fi
 wait
 
 # Print each lane's log, and count its steps

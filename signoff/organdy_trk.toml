@@ -15,6 +15,15 @@ synth = "build/synth/organdy_trk/synth.v"
 def = "build/pnr/organdy_trk/final.def"
 gds = "build/pnr/organdy_trk/final.gds"
 
+# The testbench must fail where the weight hold is ignored or seen one cycle late
+[[fault]]
+patch = "tests/faults/whold_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/whold_late.patch"
+fails = "bench"
+
 # Kit views that the layout is made with
 # The layout takes its technology and cell LEF from the kit itself, whose via
 # rules and TopMetal1 pitch differ from the flow platform's copy.

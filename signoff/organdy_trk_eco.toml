@@ -1,9 +1,11 @@
 include = "signoff/organdy_trk.limits.toml"
 design = "design.json"
 
-# The top after the metal-only ECO that adds the weight hold
-# This run starts from the patched copy that make writes in build/eco/tree,
-# whose build folder is the project's own. The limits are the top's.
+# The top after a metal-only ECO on its last full layout
+# make runs this only when eco/ holds a patch (it last ran at release 1.4,
+# for the weight hold). The run starts from the patched copy that make writes
+# in build/eco/tree, whose build folder is the project's own. The limits are
+# the top's.
 [vars]
 part_views = "build/pnr/trk_part"
 part_slow_lib = "build/pnr/trk_part/trk_part_slow.lib"
@@ -16,22 +18,16 @@ synth = "build/eco/build/synth/organdy_trk/synth.v"
 def = "build/eco/pnr/final.def"
 gds = "build/eco/pnr/final.gds"
 
-# Against the top's release 1.3 database, which make rebuilds from the
-# unchanged scripts: no cell added, removed, moved or resized, the same clock
-# tree, pins and outline
+# Against the top's database, which make rebuilds from the unchanged scripts:
+# no cell added, removed, moved or resized, the same clock tree, pins and
+# outline
 [frozen]
 start = "build/pnr/organdy_trk/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the weight hold is a metal-only change on spare cells placed in release 1.3"
+reason = "a metal-only change on the spare cells that the full layout placed"
 
-# The testbench must fail where the hold is ignored or seen one cycle late
-[[fault]]
-patch = "eco/faults/hold_ignored.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/hold_late.patch"
-fails = "bench"
+# The faults that the next change's bench must catch go here as [[fault]]
+# entries, beside the top's own
 
 # Kit views that the layout is made with
 # The layout takes its technology and cell LEF from the kit itself, whose via

@@ -879,15 +879,13 @@ module power_cycle_tb;
              edge_index, label, updates, errors == faults_before ? "no fault" : $sformatf("%0d faults", errors - faults_before));
   endtask
 
-  // Play the traffic case's first two frames three times, with a loss around the second capture
-  task automatic capture_loss_phase(string path);
-    logic [319:0] held;
+  // Keep the traffic case's first two frames, up to the estimate of the second
+  task automatic load_two_results(input string path, output int target, output bit loaded);
     int estimates;
-    int target;
-    int offsets [3];
-    string labels [3];
     case_event_t kept [$];
 
+    loaded = 1'b0;
+    target = -1;
     case_samples.delete();
     case_events.delete();
     expected_weights.delete();
@@ -900,7 +898,6 @@ module power_cycle_tb;
       return;
     end
     estimates = 0;
-    target = -1;
     foreach (case_events[i]) begin
       if (case_events[i].kind == "est") begin
         estimates++;
@@ -913,6 +910,19 @@ module power_cycle_tb;
       return;
     end
     case_events = kept;
+    loaded = 1'b1;
+  endtask
+
+  // Play the traffic case's first two frames three times, with a loss around the second capture
+  task automatic capture_loss_phase(string path);
+    logic [319:0] held;
+    int target;
+    bit loaded;
+    int offsets [3];
+    string labels [3];
+
+    load_two_results(path, target, loaded);
+    if (!loaded) return;
     held = expected_weights[0];
     if (held === expected_weights[1]) fail("the two results have equal weights, so a commit could not be told from a hold");
 
@@ -923,6 +933,176 @@ module power_cycle_tb;
                labels[index], offsets[index]);
       capture_loss_case(offsets[index], labels[index], held, target);
     end
+  endtask
+
+  // Weight hold across a power cycle
+  localparam logic [11:0] WHOLD = 12'h11C;
+  localparam logic [2:0] STATE_OFF = 3'd2;
+  // The normalizer commits a result 22 cycles after its capture. The hold is
+  // judged 64 cycles after the capture to stay clear of that commit.
+  localparam int HOLD_SETTLE_CYCLES = 64;
+
+  bit results_tracked = 1'b0;
+  logic results_previous = 1'b0;
+  longint result_rises [$];
+
+  // Record each rise of acc_valid at the partitions
+  always @(posedge clk) begin
+    if (results_tracked) begin
+      #(CLK_PERIOD_NS / 4.0);
+      if (dut.u_part0.acc_valid === 1'b1 && results_previous !== 1'b1) result_rises.push_back(edge_index);
+      results_previous = dut.u_part0.acc_valid;
+    end
+  end
+
+  // Write a register, failing on pslverr
+  task automatic write_check(logic [11:0] address, logic [31:0] data, string label);
+    logic [31:0] unused;
+    bit error;
+    apb_access(1'b1, address, data, unused, error);
+    if (error) begin
+      fail($sformatf("%s: write of %h to %03h answered with pslverr", label, data, address));
+    end else begin
+      $display("[edge %0d] %s: wrote %0h to %03h", edge_index, label, data, address);
+    end
+  endtask
+
+  // Wait until the sequencer has stayed in one state for a few cycles
+  task automatic wait_state(logic [2:0] state, string label);
+    int settled;
+    settled = 0;
+    for (int waited = 0; waited < RECOVERY_LIMIT && settled < SETTLED_UP_EDGES; waited++) begin
+      @(negedge clk);
+      #(CLK_PERIOD_NS / 4.0);
+      settled = (power_state() === state) ? settled + 1 : 0;
+    end
+    if (settled < SETTLED_UP_EDGES) begin
+      fail($sformatf("%s: the sequencer did not settle in state %0d within %0d cycles (state %0d)", label, state,
+                     RECOVERY_LIMIT, power_state()));
+    end else begin
+      $display("[edge %0d] %s: sequencer in state %0d", edge_index, label, state);
+    end
+  endtask
+
+  // Compare wgt_data and WGT 0 to 15 with one set of weights
+  task automatic weights_check(logic [319:0] expected, string label);
+    int faults_before;
+    faults_before = errors;
+    for (int element = 0; element < 16; element++) begin
+      logic [31:0] data;
+      bit error;
+      apb_access(1'b0, 12'h180 + 12'(4 * element), '0, data, error);
+      if (error || data[19:0] !== expected[20 * element +: 20]) begin
+        fail($sformatf("%s: WGT %0d reads %h (pslverr %b), expected %h", label, element, data[19:0], error,
+                       expected[20 * element +: 20]));
+      end
+    end
+    if (wgt_data !== expected) fail($sformatf("%s: wgt_data %h, expected %h", label, wgt_data, expected));
+    if (errors == faults_before) begin
+      $display("[edge %0d] %s: wgt_data and WGT 0 to 15 as expected", edge_index, label);
+    end
+  endtask
+
+  // Set the hold, cycle the partitions' power, hold the first result and pass the second
+  task automatic hold_cycle_phase(string path);
+    string label;
+    logic [319:0] start_weights;
+    logic [319:0] second;
+    int target;
+    bit loaded;
+    int updates_before;
+    int faults_before;
+    longint cleared_edge;
+
+    label = "hold cycle";
+    load_two_results(path, target, loaded);
+    if (!loaded) return;
+    second = expected_weights[1];
+    faults_before = errors;
+    reset_block();
+    expected_weights.delete();
+    expected_origin.delete();
+    start_weights = wgt_data;
+    updates_before = updates_seen;
+    if (start_weights === second) fail($sformatf("%s: the second result equals the reset weights", label));
+    $display("[edge %0d] %s: WHOLD set, partitions cycled by PWR_CMD, then the first two results of %s", edge_index,
+             label, path);
+
+    // Set the hold
+    write_check(WHOLD, 32'h1, {label, ": WHOLD"});
+    read_check(WHOLD, 32'h1, {label, ": WHOLD after the write"});
+
+    // Power down by command
+    wait_state(STATE_UP, {label, ": after the reset"});
+    write_check(PWR_CMD, 32'h1, {label, ": PWR_CMD"});
+    wait_state(STATE_OFF, {label, ": after the power-down"});
+    if (!rail_off) fail($sformatf("%s: VDD_TRK still up in OFF", label));
+    read_check(12'h104, 32'h2, {label, ": PWR_STATUS in OFF"});
+    read_check(WHOLD, 32'h1, {label, ": WHOLD in OFF"});
+    if (wgt_data !== start_weights) fail($sformatf("%s: wgt_data changed in the power-down", label));
+
+    // Power up by command
+    write_check(PWR_CMD, 32'h2, {label, ": PWR_CMD"});
+    wait_state(STATE_UP, {label, ": after the power-up"});
+    if (rail_off) fail($sformatf("%s: VDD_TRK still down in UP", label));
+    read_check(12'h104, 32'h38, {label, ": PWR_STATUS in UP"});
+    read_check(WHOLD, 32'h1, {label, ": WHOLD after the power-up"});
+    if (wgt_data !== start_weights) fail($sformatf("%s: wgt_data changed in the power cycle", label));
+    if (updates_seen != updates_before) fail($sformatf("%s: wgt_update in the power cycle", label));
+
+    // Replay the first two results with the hold set
+    result_rises.delete();
+    results_previous = 1'b0;
+    results_tracked = 1'b1;
+    next_event = 0;
+    stream_sample = 0;
+    stream_beat = 0;
+    last_sample = target + CAPTURE_TAIL_SAMPLES;
+    stream_on = 1'b1;
+    while (result_rises.size() == 0 && stream_on) @(negedge clk);
+    if (result_rises.size() == 0) begin
+      fail($sformatf("%s: no result from the partitions", label));
+      results_tracked = 1'b0;
+      return;
+    end
+    while (edge_index < result_rises[0] + 1 + HOLD_SETTLE_CYCLES) @(negedge clk);
+    $display("[edge %0d] %s: first result captured at edge %0d", edge_index, label, result_rises[0] + 1);
+
+    // First result held
+    if (updates_seen != updates_before) begin
+      fail($sformatf("%s: %0d wgt_update for the held first result", label, updates_seen - updates_before));
+    end
+    weights_check(start_weights, {label, ": first result held"});
+
+    // Clear the hold ahead of the second capture
+    expected_weights.push_back(second);
+    expected_origin.push_back($sformatf("the second result of %s", label));
+    write_check(WHOLD, 32'h0, {label, ": WHOLD"});
+    read_check(WHOLD, 32'h0, {label, ": WHOLD after the clear"});
+    cleared_edge = edge_index;
+
+    // Second result applied
+    while (stream_on) @(posedge clk);
+    repeat (100) @(posedge clk);
+    results_tracked = 1'b0;
+    if (result_rises.size() < 2) begin
+      fail($sformatf("%s: no second result from the partitions", label));
+    end else if (result_rises[1] + 1 <= cleared_edge) begin
+      fail($sformatf("%s: second result captured at edge %0d, before the hold was cleared at edge %0d", label,
+                     result_rises[1] + 1, cleared_edge));
+    end else begin
+      $display("[edge %0d] %s: hold cleared at edge %0d, second result captured at edge %0d", edge_index, label,
+               cleared_edge, result_rises[1] + 1);
+    end
+    if (updates_seen - updates_before != 1) begin
+      fail($sformatf("%s: %0d wgt_update pulses, expected exactly one", label, updates_seen - updates_before));
+    end
+    if (expected_weights.size() != 0) fail($sformatf("%s: the second result's update never came", label));
+    weights_check(second, {label, ": second result applied"});
+    read_check(12'h21C, 32'h1, {label, ": WGT_UPDATE"});
+    read_check(12'h220, 32'h0, {label, ": RESULT_CANCEL"});
+    $display("[edge %0d] %s: %0d wgt_update, %0s", edge_index, label, updates_seen - updates_before,
+             errors == faults_before ? "no fault" : $sformatf("%0d faults", errors - faults_before));
   endtask
 
   // Reset, play the case and drain
@@ -995,6 +1175,9 @@ module power_cycle_tb;
     // Losses at the capture of a result
     if (!$value$plusargs("capture_case=%s", path)) path = "tests/cases/history.case";
     capture_loss_phase(path);
+
+    // Weight hold across a power cycle
+    hold_cycle_phase(path);
 
     if (errors == 0) begin
       $display("power-cycle simulation PASS");
