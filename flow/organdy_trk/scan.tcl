@@ -75,11 +75,19 @@ proc scan_units {flops} {
     if {![string match *meta_q* [$flop getName]]} {
       continue
     }
+    # Follow buffers that timing-driven placement may have put between the stages
     set next ""
-    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-      set load [$iterm getInst]
-      if {[dict exists $in_set $load] && [[$iterm getMTerm] getName] eq "D"} {
-        set next $load
+    set nets [list [[$flop findITerm Q] getNet]]
+    while {$next eq "" && [llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[dict exists $in_set $load] && [[$iterm getMTerm] getName] eq "D"} {
+          set next $load
+        } elseif {[$iterm getIoType] eq "INPUT" && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+          lappend nets [[$load getFirstOutput] getNet]
+        }
       }
     }
     if {$next eq ""} {
