@@ -56,6 +56,7 @@ define own_inputs
 endef
 
 .PHONY: own-checks own-bad-inputs check-spares check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew \
+  power-report \
   $(foreach mode,$(CHECK_MODES),timing-flat-$(mode))
 
 own-checks:
@@ -113,6 +114,17 @@ check-spares: $(CHECK_TOP_DEF) $(CHECK_PART_DEF)
 	  >$(OWN_DIR)/spares/$(TOP).log 2>&1 || status=1; \
 	grep -hvE " group +[0-9]+ at " $(OWN_DIR)/spares/$(PART).log $(OWN_DIR)/spares/$(TOP).log; \
 	if [ $$status = 0 ]; then echo "spare cells PASS"; else echo "spare cells FAIL"; fi; \
+	exit $$status
+
+# Power of both levels by kind, unit, clock gate and SRAM access, from their sign-off runs
+POWER_RUNS ?= $(BUILD)/signoff
+power-report:
+	@mkdir -p $(OWN_DIR)/power
+	@status=0; \
+	for level in $(PART) $(TOP); do \
+	  python3 scripts/power_report.py $(POWER_RUNS)/$$level --part $(POWER_RUNS)/$(PART) --out $(OWN_DIR)/power \
+	    || status=1; \
+	done; \
 	exit $$status
 
 # Every partition output through one clamp and nothing else
