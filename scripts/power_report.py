@@ -923,9 +923,8 @@ class Analysis:
                              if pin != cell.clock_pin}
             key = (cell.name, round(rise, 4), round(fall, 4),
                    tuple(sorted((pin, round(value, 3)) for pin, value in probabilities.items())))
-            # The power tool adds the table without a condition to every one whose condition holds, which
-            # counts an idle register's clock pin twice. Both sums are kept: the tool's, to split the table's
-            # figure, and the Liberty's meaning, the default table only where no condition holds.
+            # Sum the tables as the power figure does, so that the registers' remainder matches its table.
+            # The table without a condition, taken only where no condition holds, gives a second figure.
             if key not in cache:
                 tool = 0.0
                 conditional = 0.0
@@ -1118,10 +1117,9 @@ class Analysis:
                  f"A table's `when` condition is weighted by its probability from the pins' static probabilities, "
                  f"taken as independent.")
         out.text()
-        out.text("The power tool adds the table without a condition to the one whose condition holds, so it "
-                 "counts the clock pin about twice. The breakdown takes the tool's sum, so that the registers' "
-                 "remainder matches the table; the Liberty's own meaning (the default table only where no "
-                 "condition holds) gives the second figure.")
+        out.text("The breakdown sums the tables as the power figure does, so that the registers' remainder "
+                 "matches the table. The second figure takes the table without a condition only where no "
+                 "condition holds.")
         out.text()
 
         # Idle registers hold every pin but the clock, so the clock pin is all of their internal power
@@ -1530,7 +1528,7 @@ class Analysis:
         rows.sort(key=lambda row: -row[5])
         out.text(f"Of these, {sum(len(names) for names in banks.values())} registers in {len(banks)} banks see "
                  f"their D toggle in under {threshold:g} of the clock cycles: candidates for a gate. The clock "
-                 f"power is as the tool counts it; the Liberty's own meaning gives the last column.")
+                 f"power is as the tool counts it; the last column takes the table without a condition only where no condition holds.")
         out.text()
         out.table("idle ungated", [("bank", None), ("unit", None), ("bits", "d"), ("D toggles/1000 cycles", ".3f"),
                                    ("Q toggles/1000 cycles", ".3f"), ("clock mW", ".4f"),
@@ -1598,7 +1596,7 @@ class Analysis:
                     self.sram_idle.append(("SRAM clocked while disabled", name, power_mw,
                                            f"{state}, {share:.4f} of the cycles at {energy_pj:.4f} pJ"))
 
-            # The power tool weights each condition with the pins taken as independent
+            # The power figure weights each condition with the pins taken as independent
             independent = self.clock_energy(cell.pins[clock_pin], {"A_MEN": enable, "A_WEN": write,
                                                                     "A_REN": read_strobe}) * 1e-12 * frequency * 1e3
             # Input pins other than the clock, weighted as the tool does
@@ -1638,10 +1636,9 @@ class Analysis:
         out.table("sram inputs", [("SRAM and input", None), ("bits", "d"), ("toggles/cycle a bit", ".4f"),
                                   ("pJ per toggle", ".4f"), ("mW", ".4f")], pin_rows)
         out.text("The estimate takes the write strobe as raised only with the enable (both SRAM wrappers do so) "
-                 "and reads as the other enabled cycles. The power tool weights each A_CLK condition with the "
-                 "pins' probabilities as if they were independent, which undercounts writes, since A_WEN and "
-                 "A_MEN are high together. Its A_CLK figure and the other inputs' tables should add up to the "
-                 "table's internal power.")
+                 "and reads as the other enabled cycles. The power figure weights each A_CLK condition with the "
+                 "pins' static probabilities taken as independent, while A_WEN and A_MEN rise together. Its "
+                 "A_CLK term and the other inputs' tables add up to the table's internal power.")
         out.text()
         for note in notes:
             out.text(note)
@@ -1823,7 +1820,7 @@ class Analysis:
         # Idle registers clocked every cycle
         for bank, unit, bits, clock_mw, liberty_mw, d_rate in self.idle_banks:
             items.append(["idle registers behind no gate", bank, unit, bits, clock_mw,
-                          f"D toggles {d_rate * 1e3:.2f}/1000 cycles; {liberty_mw:.4f} mW by the Liberty's meaning"])
+                          f"D toggles {d_rate * 1e3:.2f}/1000 cycles; {liberty_mw:.4f} mW with the default table only where no condition holds"])
 
         # Buffers by kind, family and size
         families = defaultdict(list)
