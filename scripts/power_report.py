@@ -1528,7 +1528,7 @@ class Analysis:
         rows.sort(key=lambda row: -row[5])
         out.text(f"Of these, {sum(len(names) for names in banks.values())} registers in {len(banks)} banks see "
                  f"their D toggle in under {threshold:g} of the clock cycles: candidates for a gate. The clock "
-                 f"power is as the tool counts it; the last column takes the table without a condition only where no condition holds.")
+                 f"power is as the power figure counts it; the last column takes the table without a condition only where no condition holds.")
         out.text()
         out.table("idle ungated", [("bank", None), ("unit", None), ("bits", "d"), ("D toggles/1000 cycles", ".3f"),
                                    ("Q toggles/1000 cycles", ".3f"), ("clock mW", ".4f"),
