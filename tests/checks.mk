@@ -216,6 +216,83 @@ check-skew: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(SPEF_INPUTS) $(FLAT_SPE
 	if [ $$status = 0 ]; then echo "clock skew and layout figures PASS"; else echo "clock skew and layout figures FAIL"; fi; \
 	exit $$status
 
+# Power by mode and rail at the typical corner, from activity simulated on the final netlists
+POWER_DIR ?= $(OWN_DIR)/power_modes
+POWER_MODES ?= func trk_off trk_off_idle shift
+POWER_THREADS ?= 3
+POWER_MODE_CASE ?= tests/cases/workload.case
+POWER_TOP_NETLIST ?= $(TOP_LAYOUT)/final.v
+POWER_PART_NETLIST ?= $(PART_LAYOUT)/final.v
+POWER_TOP_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef
+POWER_PART_SPEF ?= $(BUILD)/signoff/$(PART)/parasitics/typ_1p20V_25C.spef
+POWER_SCOPE := power_mode_tb/dut
+POWER_BENCH := tb/organdy_trk_tb_pkg.sv tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
+  tests/power_mode_tb.sv
+POWER_SDC_func := $(CHECK_SDC_DIR)/func.sdc
+POWER_SDC_trk_off := $(CHECK_SDC_DIR)/trk_off.sdc
+POWER_SDC_trk_off_idle := $(CHECK_SDC_DIR)/trk_off.sdc
+POWER_SDC_shift := $(CHECK_SDC_DIR)/shift.sdc
+# Window start in ns, once the mode has settled: the sequencer reaches OFF near 6 us, and the shift
+# window starts after 2,500 tester cycles, past the 1,833 of the longest chain, off the clock edges.
+POWER_FROM_func ?= 20000
+POWER_FROM_trk_off ?= 20000
+POWER_FROM_trk_off_idle ?= 20000
+POWER_FROM_shift ?= 100010
+# Window length in ns of the modes without traffic; the others run to the end of the case
+POWER_LENGTH_trk_off_idle ?= 200000
+POWER_LENGTH_shift ?= 400000
+
+.PHONY: power-modes power-modes-all $(foreach mode,$(POWER_MODES),power-mode-$(mode))
+
+power-modes:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory power-modes-all THREADS=$(POWER_THREADS) || status=1; \
+	echo "power modes: $$(( $$(date +%s) - start )) s in all, $(POWER_THREADS) threads"; \
+	exit $$status
+
+power-modes-all:
+	@status=0; \
+	for mode in $(POWER_MODES); do \
+	  echo "=== power mode $$mode"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory power-mode-$$mode || { status=1; echo "--- power mode $$mode: FAILED"; }; \
+	  echo "--- power mode $$mode: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "=== power by mode and rail"; \
+	python3 tests/power_table.py --dir $(POWER_DIR) --modes $(POWER_MODES) \
+	  --signoff-top $(BUILD)/signoff/$(TOP)/report.json --signoff-part $(BUILD)/signoff/$(PART)/report.json \
+	  || status=1; \
+	exit $$status
+
+# One mode: simulation with its activity, the activity moved onto the cell pins, then power by rail
+define power_mode
+power-mode-$(1):
+	@echo "power mode $(1): top $(POWER_TOP_NETLIST), partition $(POWER_PART_NETLIST)"
+	@rm -rf $(POWER_DIR)/$(1) && mkdir -p $(POWER_DIR)/$(1)
+	@missing=0; \
+	for file in $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) $(POWER_TOP_SPEF) $(POWER_PART_SPEF) $(POWER_SDC_$(1)) \
+	  $(POWER_MODE_CASE); do \
+	  test -s $$$$file || { echo "power mode $(1): missing $$$$file"; missing=1; }; \
+	done; \
+	if [ $$$$missing = 1 ]; then echo "power mode $(1) FAIL: inputs missing"; exit 1; fi
+	@python3 tests/run_sim.py --simulator '$(SIM_ACTIVITY)' --name "power mode simulation $(1)" --seed $(SEED) \
+	  --top power_mode_tb --bench-srams --bench $(POWER_BENCH) --netlist $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) \
+	  --work $(POWER_DIR)/$(1) --pass-line "power mode simulation $(1) PASS" \
+	  --activity $(POWER_DIR)/$(1)/nets.saif --activity-scope $(subst /,.,$(POWER_SCOPE)) \
+	  --activity-from-ns $(POWER_FROM_$(1)) +mode=$(1) +case=$(POWER_MODE_CASE) +window_from_ns=$(POWER_FROM_$(1)) \
+	  $(if $(POWER_LENGTH_$(1)),+window_ns=$(POWER_LENGTH_$(1)))
+	@python3 tests/saif_pins.py $(POWER_DIR)/$(1)/nets.saif --top $(POWER_TOP_NETLIST) --part $(POWER_PART_NETLIST) \
+	  --scope $(POWER_SCOPE) -o $(POWER_DIR)/$(1)/pins.saif
+	@status=0; \
+	MODE=$(1) REPORT_DIR=$(POWER_DIR)/$(1) TOP_NETLIST=$(POWER_TOP_NETLIST) PART_NETLIST=$(POWER_PART_NETLIST) \
+	  TOP_SPEF=$(POWER_TOP_SPEF) PART_SPEF=$(POWER_PART_SPEF) SDC=$(POWER_SDC_$(1)) \
+	  ACTIVITY=$(POWER_DIR)/$(1)/pins.saif SCOPE=$(POWER_SCOPE) \
+	  $(PNR_RUN) -log $(POWER_DIR)/$(1)/power.log tests/mode_power.tcl >/dev/null 2>&1 || status=$$$$?; \
+	grep -E "^(mode power|FAULT|Error)" $(POWER_DIR)/$(1)/power.log || true; \
+	grep -q "^mode power $(1) PASS" $(POWER_DIR)/$(1)/power.log && [ $$$$status = 0 ]
+endef
+$(foreach mode,$(POWER_MODES),$(eval $(call power_mode,$(mode))))
+
 # Each check on an input it must reject
 # The runs on bad inputs get OWN_BAD, so that a bad netlist is never rebuilt from itself.
 BAD_DIR := $(OWN_DIR)/bad
@@ -303,6 +380,8 @@ own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR
 	  CHECK_TOP_DEF=$(BAD_DIR)/spares_removed.def OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "tap check, a VDD source at a strap end of release 1.0" check-taps \
 	  TAPS_CONFIG=$(BAD_DIR)/edge_fed.toml; \
+	expect_failure "power modes, trk_off window opened before the sequencer reaches OFF" power-mode-trk_off \
+	  POWER_FROM_trk_off=2000 POWER_DIR=$(BAD_DIR)/run/power_modes THREADS=$(POWER_THREADS); \
 	if [ $$status = 0 ]; then echo "own bad inputs PASS: every check failed on its bad input"; \
 	else echo "own bad inputs FAIL"; fi; \
 	exit $$status

@@ -34,11 +34,15 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
     parser.add_argument("--pass-line", required=True, help="the line that the bench prints on success")
+    parser.add_argument("--bench-srams", action="store_true", help="the bench brings its own SRAM models")
+    parser.add_argument("--activity", default="", help="SAIF file of the switching activity")
+    parser.add_argument("--activity-scope", default="", help="instance whose activity is written")
+    parser.add_argument("--activity-from-ns", type=float, default=0.0, help="start of the activity window")
     parser.add_argument("plusargs", nargs="*")
     arguments = parser.parse_args()
 
     # Check the inputs before starting
-    sources = CELL_MODELS + SRAM_MODELS + list(arguments.netlist)
+    sources = CELL_MODELS + ([] if arguments.bench_srams else SRAM_MODELS) + list(arguments.netlist)
     if arguments.part_rtl:
         sources += part_rtl_files()
     sources += arguments.bench
@@ -54,7 +58,10 @@ def main():
     files = os.path.join(arguments.work, "files.f")
     with open(files, "w") as handle:
         handle.write("".join(f"{os.path.abspath(path)}\n" for path in sources))
-    command = shlex.split(arguments.simulator.format(files=files, top=arguments.top, seed=arguments.seed))
+    # The benches' precision of 1 ps sets the simulator's tick
+    command = shlex.split(arguments.simulator.format(files=files, top=arguments.top, seed=arguments.seed,
+                                                     activity=arguments.activity, scope=arguments.activity_scope,
+                                                     start_ps=round(arguments.activity_from_ns * 1000.0)))
     command += [f"+{plusarg.lstrip('+')}" for plusarg in arguments.plusargs]
     log_path = os.path.join(arguments.work, "sim.log")
     print(f"{arguments.name}: {' '.join(shlex.quote(word) for word in command)}")
@@ -75,7 +82,7 @@ def main():
                 if line.startswith("FAULT"):
                     faults += 1
                 if line.startswith(("[edge", "FAULT", "case ", "played", "chain", "reset", "scan", "power-cycle",
-                                    "Error", "error", "%Error")) or arguments.pass_line in line or " FAIL" in line:
+                                    "power mode", "Error", "error", "%Error")) or arguments.pass_line in line or " FAIL" in line:
                     print(line.rstrip()[:300], flush=True)
                 if time.time() - start > arguments.timeout:
                     process.kill()
@@ -87,7 +94,10 @@ def main():
             raise
     elapsed = time.time() - start
 
-    # Judge: exit status, the bench's own verdict and no fault
+    # Judge: exit status, the bench's own verdict, no fault and the activity file if one was asked for
+    if arguments.activity and not (os.path.isfile(arguments.activity) and os.path.getsize(arguments.activity) > 0):
+        print(f"{arguments.name} FAIL: no activity written to {arguments.activity} ({elapsed:.0f} s)")
+        return 1
     if status == 0 and seen_pass and faults == 0:
         print(f"{arguments.name} PASS ({elapsed:.0f} s)")
         return 0
