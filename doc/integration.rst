@@ -397,6 +397,39 @@ the testbench (``test=workload``) at the typical corner. There each supply is
 The static drop of each rail at this workload and at 1.25 times it is
 recorded in ``runs/`` (record ``ir``).
 
+For the other modes ``make power-modes`` simulates the final netlists and
+sums each cell's power by rail at the typical corner. In ``trk_off`` the
+partitions are off, so VDD_TRK draws nothing, while the samples, estimates
+and the transmit bus keep running as in the workload. The figures below are
+from release 1.4's layout (record ``power_modes`` in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - VDD (mW)
+     - VDD_TRK (mW)
+     - Scaled to sign-off's timer, total (mW)
+   * - ``trk_off``, workload traffic
+     - 15.60
+     - 0
+     - 17.7
+   * - ``trk_off``, no traffic
+     - 6.85
+     - 0
+     - 8.1
+   * - ``shift``, both clocks at 40 ns, random scan data
+     - 12.11
+     - 27.71
+     - 47.0
+
+The same method gives 34.54 mW for the ``func`` workload, 10% below
+sign-off's 38.36 mW for the same layout, because its timer gives the flops'
+internal power at 65% of sign-off's (7.17 against 10.99 mW). The last column
+scales that part of each mode by 1.53, and it is the figure to budget with.
+Note that ``shift`` draws more than ``func``, so size the tester's supply
+for it.
+
 Resets
 ------
 

@@ -261,4 +261,5 @@ that of the cells and macros, in um^2.
 The record `ir <ir.rst>`_ gives the static drop of every rail at both levels
 for the edge feed of release 1.0 and the taps of releases 1.1, 1.2 and 1.3, and
 `power_cycle <power_cycle.rst>`_ the clamp and power-cycle results of the
-release 1.0 build.
+release 1.0 build. The record `power_modes <power_modes.rst>`_ gives the power
+of each rail in ``func``, ``trk_off`` and ``shift`` on release 1.4's layout.
