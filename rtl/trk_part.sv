@@ -55,6 +55,10 @@ module trk_part
   logic [MU_BITS-1:0]     mu_window;
   logic [MU_BITS-1:0]     mu_active;
 
+  logic                   row_clk;
+  logic                   token_clk;
+  logic                   pass_clk;
+
   logic [TAPS-1:0][63:0]  rows;
   logic                   lanes_clk;
   logic                   capture_clk;
@@ -88,7 +92,6 @@ module trk_part
       smp_data_q <= '0;
       smp_row_q <= '0;
       rd_en_q <= 1'b0;
-      rd_row_q <= '0;
       rd_first_q <= 1'b0;
       rd_last_q <= 1'b0;
       win_mu_q <= '0;
@@ -100,12 +103,28 @@ module trk_part
       smp_data_q <= smp_data;
       smp_row_q <= smp_row;
       rd_en_q <= rd_en;
-      rd_row_q <= rd_row;
       rd_first_q <= rd_first;
       rd_last_q <= rd_last;
       win_mu_q <= win_mu;
       ref_valid_q <= ref_valid;
       ref_data_q <= ref_data;
+    end
+  end
+
+  // Take the read row only with its strobe
+  // The row is read only in the cycle after the strobe, so the register holds between reads.
+  trk_clock_gate u_row_gate (
+    .clk      (clk),
+    .enable   (rd_en),
+    .test_mode(test_mode),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      rd_row_q <= '0;
+    end else begin
+      rd_row_q <= rd_row;
     end
   end
 
@@ -135,7 +154,15 @@ module trk_part
   end
 
   // Align references with their last row
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The flags shift only while a reference is in flight, and first and last flags only stand beside a valid one.
+  trk_clock_gate u_token_gate (
+    .clk      (clk),
+    .enable   (ref_valid_q || (|token_valid)),
+    .test_mode(test_mode),
+    .gated_clk(token_clk)
+  );
+
+  always_ff @(posedge token_clk or negedge reset_n) begin
     if (!reset_n) begin
       token_valid <= '0;
       token_first <= '0;
@@ -153,7 +180,14 @@ module trk_part
   assign pass_first[0] = token_first[1] || token_first[2];
   assign pass_last[0] = token_last[1] || token_last[2];
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  trk_clock_gate u_pass_gate (
+    .clk      (clk),
+    .enable   (|pass_valid),
+    .test_mode(test_mode),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge reset_n) begin
     if (!reset_n) begin
       pass_valid[CORRELATOR_STAGE:1] <= '0;
       pass_quadrature[CORRELATOR_STAGE:1] <= '0;

@@ -34,13 +34,25 @@ module trk_part_buffer
     end
   end
 
-  // Shift in beats unconditionally. A row is written only after four beats in four cycles, so beats 0 to 2 are
-  // then the last three shifted in.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_data <= 48'd0;
-    end else begin
-      group_data <= {smp_data, group_data[47:16]};
+  // Keep each of beats 0 to 2 in a slot of its own
+  // A slot takes only its own beat, so each register is clocked once a group instead of every cycle. A row
+  // is written only after four beats in four cycles, so the slots then hold beats 0 to 2 of that group.
+  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+    logic slot_clk;
+
+    trk_clock_gate u_slot_gate (
+      .clk      (clk),
+      .enable   (smp_valid && smp_beat == 2'(slot)),
+      .test_mode(test_mode),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_data[16*slot +: 16] <= 16'd0;
+      end else begin
+        group_data[16*slot +: 16] <= smp_data;
+      end
     end
   end
 

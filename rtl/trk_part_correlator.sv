@@ -34,6 +34,7 @@ module trk_part_correlator
   logic signed [REF_BITS-1:0]  ref_quadrature;
   logic signed [REF_BITS-1:0]  operand_in_phase;
   logic signed [REF_BITS:0]    operand_quadrature;
+  logic                        operand_clk;
   logic signed [REF_BITS-1:0]  operand_in_phase_q;
   logic signed [REF_BITS:0]    operand_quadrature_q;
   logic                        sums_clk;
@@ -93,7 +94,15 @@ module trk_part_correlator
   assign operand_in_phase = next_quadrature ? ref_quadrature : ref_in_phase;
   assign operand_quadrature = next_quadrature ? (REF_BITS + 1)'(ref_in_phase) : -(REF_BITS + 1)'(ref_quadrature);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Take the operands only for a pass that the sums will take
+  trk_clock_gate u_operand_gate (
+    .clk      (clk),
+    .enable   (next_valid),
+    .test_mode(test_mode),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_in_phase_q <= '0;
       operand_quadrature_q <= '0;
