@@ -209,6 +209,7 @@ module trk_apb (
   trk_apb_clk_side u_clk_side (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .request       (request_q),
     .request_addr  (request_addr_q),
     .request_wdata (request_wdata_q),

@@ -2,6 +2,7 @@
 module trk_apb_clk_side (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        request,
   input  logic [11:2] request_addr,
   input  logic [31:0] request_wdata,
@@ -28,6 +29,8 @@ module trk_apb_clk_side (
   logic        write_q;
   logic [31:0] data_q;
   logic        error_q;
+  logic        request_clk;
+  logic        response_clk;
 
   // Synchronize the request
   // Both stages reset high, so a request found up after a clk reset is served only after it has
@@ -63,21 +66,31 @@ module trk_apb_clk_side (
   end
 
   // Capture the held access
-  always_ff @(posedge clk) begin
-    if (start) begin
-      addr_q <= request_addr;
-      wdata_q <= request_wdata;
-      write_q <= request_write;
-    end
+  trk_clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   (start),
+    .test_mode(test_mode),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    addr_q <= request_addr;
+    wdata_q <= request_wdata;
+    write_q <= request_write;
   end
 
   // Hold the response without reset
   // A clk reset must not disturb data that pclk may be capturing.
-  always_ff @(posedge clk) begin
-    if (respond_q) begin
-      data_q <= reg_rdata;
-      error_q <= reg_error;
-    end
+  trk_clock_gate u_response_gate (
+    .clk      (clk),
+    .enable   (respond_q),
+    .test_mode(test_mode),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    data_q <= reg_rdata;
+    error_q <= reg_error;
   end
 
   assign reg_valid = valid_q;

@@ -59,6 +59,8 @@ module trk_core_scheduler
   logic [23:0] head_start_q;
   logic [7:0]  head_last;
   logic        head_clk;
+  logic        step_clk;
+  logic        read_clk;
   logic [23:0] window_base;
   logic [23:0] header_start;
   logic        complete_q;
@@ -180,20 +182,32 @@ module trk_core_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
+    end else begin
+      state_q <= state_d;
+    end
+  end
+
+  // Step the head window
+  trk_clock_gate u_step_gate (
+    .clk      (clk),
+    .enable   (open_frame | (advance & more_windows) | ~rst_n),
+    .test_mode(test_mode),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_pilot_q <= 1'b0;
+      head_index_q <= '0;
+      head_half_d_q <= '0;
+    end else if (open_frame) begin
       head_pilot_q <= 1'b0;
       head_index_q <= '0;
       head_half_d_q <= '0;
     end else begin
-      state_q <= state_d;
-      if (open_frame) begin
-        head_pilot_q <= 1'b0;
-        head_index_q <= '0;
-        head_half_d_q <= '0;
-      end else if (advance && more_windows) begin
-        head_pilot_q <= 1'b1;
-        head_index_q <= head_index_q + 5'd1;
-        head_half_d_q <= head_pilot_q ? head_half_d_q + PILOT_SPACING_HALF : FIRST_PILOT_HALF;
-      end
+      head_pilot_q <= 1'b1;
+      head_index_q <= head_index_q + 5'd1;
+      head_half_d_q <= head_pilot_q ? head_half_d_q + PILOT_SPACING_HALF : FIRST_PILOT_HALF;
     end
   end
 
@@ -204,18 +218,23 @@ module trk_core_scheduler
   assign read_last = read_index_q == head_last;
   assign reference = read_now & (read_index_q >= 8'(FIRST_REFERENCE)) & (read_index_q[0] == 1'(FIRST_REFERENCE));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (start | read_now | ~rst_n),
+    .test_mode(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_row_q <= '0;
       read_index_q <= '0;
+    end else if (start) begin
+      read_row_q <= head_start_q[ROW_BITS-1:0];
+      read_index_q <= '0;
     end else begin
-      if (start) begin
-        read_row_q <= head_start_q[ROW_BITS-1:0];
-        read_index_q <= '0;
-      end else if (read_now) begin
-        read_row_q <= read_row_q + 9'd1;
-        read_index_q <= read_index_q + 8'd1;
-      end
+      read_row_q <= read_row_q + 9'd1;
+      read_index_q <= read_index_q + 8'd1;
     end
   end
 

@@ -78,6 +78,9 @@ module trk_pwrseq (
   logic command_write;
   logic error_write;
   logic timeout_write;
+  logic timeout_clk;
+  logic count_clk;
+  logic read_clk;
   logic command_valid;
   logic command_up;
 
@@ -172,7 +175,6 @@ module trk_pwrseq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= UP_WAIT;
-      cycle_count_q <= 20'd1;
       isolation_q <= 1'b1;
       part_reset_n_q <= 1'b0;
       power_request_q <= 1'b1;
@@ -182,11 +184,6 @@ module trk_pwrseq (
       held_up_q <= 1'b0;
     end else begin
       state_q <= state_d;
-      if (state_d != state_q) begin
-        cycle_count_q <= 20'd1;
-      end else if ((state_q != UP) && (state_q != OFF)) begin
-        cycle_count_q <= cycle_count_q + 20'd1;
-      end
       isolation_q <= state_d != UP;
       part_reset_n_q <= (state_d == UP) || (state_d == UP_OPEN);
       power_request_q <= (state_d != DOWN_WAIT) && (state_d != OFF);
@@ -197,16 +194,45 @@ module trk_pwrseq (
     end
   end
 
+  // Count the cycles in a state, held in UP and OFF
+  trk_clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   ((state_d != state_q) || ((state_q != UP) && (state_q != OFF))),
+    .test_mode(test_mode),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count_q <= 20'd1;
+    end else if (state_d != state_q) begin
+      cycle_count_q <= 20'd1;
+    end else begin
+      cycle_count_q <= cycle_count_q + 20'd1;
+    end
+  end
+
   // Update the error and timeout registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_q <= 3'd0;
-      timeout_q <= TIMEOUT_RESET;
     end else begin
       error_q <= (error_q & ~(error_write ? reg_wdata[2:0] : 3'd0)) | {loss_event, up_timeout, down_timeout};
-      if (timeout_write) begin
-        timeout_q <= reg_wdata[15:0];
-      end
+    end
+  end
+
+  trk_clock_gate u_timeout_gate (
+    .clk      (clk),
+    .enable   (timeout_write),
+    .test_mode(test_mode),
+    .gated_clk(timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_q <= TIMEOUT_RESET;
+    end else begin
+      timeout_q <= reg_wdata[15:0];
     end
   end
 
@@ -269,7 +295,14 @@ module trk_pwrseq (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (reg_valid),
+    .test_mode(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data_q <= 16'd0;
     end else begin
