@@ -618,6 +618,7 @@ class Analysis:
         if not self.level:
             raise ReportError(f"{self.report_path} names no top")
         self.out = Output(self.level, args.out)
+        self.partitions_apart = args.partitions_apart
 
     def progress(self, text):
         print(f"power report: {text} ({time.time() - self.started:.1f} s)", file=sys.stderr, flush=True)
@@ -803,7 +804,13 @@ class Analysis:
                 failures.append(f"{label} {with_parts:.6f} mW against {reported:.6f} mW")
             rows.append([label, with_parts, without, reported, matched or "no match"])
         reported_total = figure(self.report, "power_mw", self.report_path)
-        difference = self.total_mw - reported_total
+        compared_mw = self.total_mw
+        if self.partitions_apart:
+            # A run of --only checks counts no partition whose own run is not whole
+            compared_mw = self.total_mw - sum(partition_sums)
+            out.text("This run's power_mw leaves the partitions out, so the table is held to it without them.")
+            out.text()
+        difference = compared_mw - reported_total
         relative = difference / reported_total if reported_total else float("inf")
         rows.append(["total", self.total_mw, self.total_mw - sum(partition_sums), reported_total,
                      f"{difference * 1e3:+.4f} uW ({relative * 100:+.5f} %)"])
@@ -821,7 +828,7 @@ class Analysis:
         out.record("totals", "workload", "ns", workload_ns)
         out.record("totals", "workload", "energy_nj", energy_nj)
         if abs(relative) > TOLERANCE:
-            raise ReportError(f"the table sums to {self.total_mw:.6f} mW, report.json says {reported_total:.6f} mW "
+            raise ReportError(f"the table sums to {compared_mw:.6f} mW, report.json says {reported_total:.6f} mW "
                               f"({relative * 100:+.4f} %, at most {TOLERANCE * 100:g} %)")
         if failures:
             raise ReportError("report.json's split disagrees with the table: " + "; ".join(failures))
@@ -1935,6 +1942,8 @@ def main():
     parser.add_argument("folder", help="the level's sign-off folder, e.g. build/signoff/trk_part")
     parser.add_argument("--part", help="the partition's sign-off folder (by default beside the level's)")
     parser.add_argument("--out", help="folder for LEVEL.rst and LEVEL.csv")
+    parser.add_argument("--partitions-apart", action="store_true",
+                        help="the top's power_mw leaves the partitions out, as a run of some checks does")
     parser.add_argument("--idle", type=float, default=0.01,
                         help="D toggles per clock cycle under which an ungated register counts as idle")
     parser.add_argument("--top", type=int, default=TOP_CONSUMERS, help="consumers listed")
