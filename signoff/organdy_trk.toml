@@ -15,6 +15,11 @@ synth = "build/synth/organdy_trk/synth.v"
 def = "build/pnr/organdy_trk/final.def"
 gds = "build/pnr/organdy_trk/final.gds"
 
+# Block power at the workload, 10% below release 1.4's 38.36 mW
+[[goal]]
+figure = "power_mw"
+max = 34.5
+
 # The testbench must fail where the weight hold is ignored or seen one cycle late
 [[fault]]
 patch = "tests/faults/whold_ignored.patch"
