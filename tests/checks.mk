@@ -132,15 +132,18 @@ check-clamps: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
 	$(call own_inputs,clamp check)
 	@python3 tests/clamp_check.py $(CHECK_TOP_NETLIST) --part $(CHECK_PART_NETLIST)
 
-# Power cycles during traffic, the partitions' outputs unknown while VDD_TRK is down
-# PART_RTL=1 puts the partition's RTL in place of its netlist.
+# Power cycles during traffic, the partitions' outputs and state unknown while VDD_TRK is down
+# PART_RTL=1 puts the partition's RTL in place of its netlist, and then only its SRAM words are made unknown.
 sim-power-cycle: $(CHECK_TOP_NETLIST) $(if $(PART_RTL),,$(CHECK_PART_NETLIST))
 	$(call own_inputs,power-cycle simulation)
 	@mkdir -p $(OWN_DIR)/power_cycle
 	@python3 tests/register_probe.py $(CHECK_TOP_NETLIST) $(OWN_DIR)/power_cycle/register_probe.sv \
 	  --path power_cycle_tb.dut
+	@python3 tests/partition_state.py $(CHECK_TOP_NETLIST) $(OWN_DIR)/power_cycle/partition_state.sv \
+	  --path power_cycle_tb.dut $(if $(PART_RTL),--rtl,--part $(CHECK_PART_NETLIST))
 	@python3 tests/run_sim.py --simulator '$(SIM_FOUR_STATE)' --name "power-cycle simulation" --seed $(SEED) \
-	  --top power_cycle_tb --bench $(OWN_DIR)/power_cycle/register_probe.sv tests/power_cycle_tb.sv \
+	  --top power_cycle_tb --bench $(OWN_DIR)/power_cycle/register_probe.sv $(OWN_DIR)/power_cycle/partition_state.sv \
+	  tests/power_cycle_tb.sv \
 	  --netlist $(CHECK_TOP_NETLIST) $(if $(PART_RTL),--part-rtl,$(CHECK_PART_NETLIST)) \
 	  --work $(OWN_DIR)/power_cycle --pass-line "power-cycle simulation PASS" +case=$(POWER_CASE)
 

@@ -13,6 +13,7 @@ module power_cycle_tb;
   localparam int ERROR_LIMIT = 30;
   localparam real RAIL_FALL_NS = 1.0;
   localparam logic [11:0] PWR_CMD = 12'h100;
+  localparam real STATE_UPSET_NS = 0.01;
 
   // Ports
   logic clk = 1'b0;
@@ -89,6 +90,10 @@ module power_cycle_tb;
   logic [REGISTER_WIDTH-1:0] registers_known = '0;
   int register_faults = 0;
 
+  // Registers, latches and SRAM words of the partitions, unknown while VDD_TRK is down
+  partition_state state ();
+  int state_losses = 0;
+
   function automatic logic [REGISTER_WIDTH-1:0] known_registers();
     logic [REGISTER_WIDTH-1:0] mask;
     for (int index = 0; index < REGISTER_WIDTH; index++) mask[index] = !$isunknown(probe.state[index]);
@@ -135,6 +140,8 @@ module power_cycle_tb;
   bit check_first_after_up = 1'b0;
   int first_after_up_checked = 0;
   int off_edges = 0;
+  int pin_sample = -1;
+  int pin_beat = 0;
 
   // Unknown scan outputs are gathered and reported once, so that the run goes on
   logic [18:0] scan_unknown_bits = '0;
@@ -311,7 +318,45 @@ module power_cycle_tb;
     endcase
   endtask
 
+  // Make every storage element of the partitions unknown
+  // The partitions' clock pins are held low and their reset trees lifted ahead of the notifier edges, so that no
+  // clock edge or reset can clear an element before the rail returns.
+  task automatic lose_state();
+    for (int partition = 0; partition < 4; partition++) state.hold(partition);
+    #(STATE_UPSET_NS);
+    for (int partition = 0; partition < 4; partition++) state.upset(partition);
+  endtask
+
+  // Count what stayed unknown until the rail came back, then hand the partitions back to their clock and reset
+  task automatic restore_state();
+    int registers;
+    int latches;
+    int gates;
+    int words;
+    registers = 0;
+    latches = 0;
+    gates = 0;
+    words = 0;
+    for (int partition = 0; partition < 4; partition++) begin
+      registers += state.unknown_registers(partition);
+      latches += state.unknown_latches(partition);
+      gates += state.unknown_clock_gates(partition);
+      words += state.unknown_words(partition);
+    end
+    state_losses++;
+    $display("[edge %0d] VDD_TRK was down: %0d of %0d registers, %0d of %0d latches, %0d of %0d clock-gate latches and %0d of %0d SRAM words unknown%s",
+             edge_index, registers, 4 * state.REGISTERS, latches, 4 * state.LATCHES, gates, 4 * state.CLOCK_GATES, words,
+             4 * state.SRAM_WORDS, state.NETLIST ? "" : " (partition RTL, registers not modelled)");
+    if (registers + latches + gates + words == 0) fail("no partition register, latch or SRAM word was unknown while VDD_TRK was down");
+    if (registers < 4 * state.REGISTERS || latches < 4 * state.LATCHES || gates < 4 * state.CLOCK_GATES
+        || words < 4 * state.SRAM_WORDS) begin
+      fail("fewer partition registers, latches or SRAM words unknown than the netlist holds");
+    end
+    for (int partition = 0; partition < 4; partition++) state.restore(partition);
+  endtask
+
   task automatic rail_up();
+    restore_state();
     release dut.u_part0.acc_valid;
     release dut.u_part0.acc_data;
     release dut.u_part0.acc_energy;
@@ -341,7 +386,9 @@ module power_cycle_tb;
         held_weights = wgt_data;
         registers_known = known_registers();
         for (int partition = 0; partition < 4; partition++) rail_down(partition);
-        $display("[edge %0d] VDD_TRK down at sample %0d, partition outputs forced unknown", edge_index, stream_sample);
+        $display("[edge %0d] VDD_TRK down at sample %0d, partition outputs and state forced unknown", edge_index,
+                 stream_sample);
+        lose_state();
       end
     end
   end
@@ -392,6 +439,8 @@ module power_cycle_tb;
       end
       smp_valid = 1'b1;
       smp_data = beat_data(stream_sample, stream_beat);
+      pin_sample = stream_sample;
+      pin_beat = stream_beat;
       stream_beat++;
       if (stream_beat == 4) begin
         stream_beat = 0;
@@ -401,6 +450,7 @@ module power_cycle_tb;
     end else begin
       smp_valid = 1'b0;
       smp_data = '0;
+      pin_sample = -1;
     end
 
     // Power-good, with the rail back before power-good rises
@@ -1105,6 +1155,202 @@ module power_cycle_tb;
              errors == faults_before ? "no fault" : $sformatf("%0d faults", errors - faults_before));
   endtask
 
+  // Power-up checks at the clamp opening
+  // A row is written three edges after its fourth beat is sampled at the pins, so 16 edges cover every beat phase.
+  localparam int ROW_WRITE_EDGES = 16;
+  localparam int BUFFER_ROWS = 512;
+
+  logic clamps_before = 1'b0;
+  logic [3:0] released_before;
+  logic [73:0] buffer_before [4];
+  int watch_sample = -1;
+  int watch_phase = 0;
+  longint watch_open = -1;
+  longint watch_written [4];
+  logic [63:0] watch_data [4];
+  logic [63:0] watch_word [4];
+  int clamp_openings = 0;
+  int released_openings = 0;
+  int idle_openings = 0;
+  int phase_written [4] = '{0, 0, 0, 0};
+  longint last_open_edge = -1;
+
+  // Row of one sample time in a partition's buffer, element k at bits 16k + 15 to 16k
+  function automatic logic [63:0] expected_row(int sample, int partition);
+    logic [63:0] row;
+    for (int beat = 0; beat < 4; beat++) row[16 * beat +: 16] = beat_data(sample, beat)[16 * partition +: 16];
+    return row;
+  endfunction
+
+  // Sample the reset synchronizers and the buffer ports late in each cycle, as the next edge sees them
+  always @(negedge clk) begin
+    #(CLK_PERIOD_NS / 4.0);
+    released_before = state.reset_released();
+    for (int partition = 0; partition < 4; partition++) buffer_before[partition] = state.buffer_port(partition);
+  end
+
+  // Judge the write of the first counted sample time
+  function automatic void finish_row_check();
+    int row;
+    int faults_before;
+    string edges;
+    row = watch_sample % BUFFER_ROWS;
+    faults_before = errors;
+    edges = "";
+    for (int partition = 0; partition < 4; partition++) begin
+      logic [63:0] expected = expected_row(watch_sample, partition);
+      if (watch_written[partition] < 0) begin
+        fail($sformatf("partition %0d: sample time %0d, the first counted after the clamp opening at edge %0d (beat %0d), was not written to row %0d within %0d edges; the row holds %h",
+                       partition, watch_sample, watch_open, watch_phase, row, ROW_WRITE_EDGES,
+                       state.buffer_word(partition, row)));
+      end else if (watch_data[partition] !== expected) begin
+        fail($sformatf("partition %0d: row %0d written at edge %0d with %h, expected sample time %0d's %h", partition, row,
+                       watch_written[partition], watch_data[partition], watch_sample, expected));
+      end else if (watch_word[partition] !== expected) begin
+        fail($sformatf("partition %0d: row %0d holds %h after its write at edge %0d, expected %h", partition, row,
+                       watch_word[partition], watch_written[partition], expected));
+      end else begin
+        edges = {edges, $sformatf(" %0d", watch_written[partition])};
+      end
+    end
+    if (errors == faults_before) begin
+      phase_written[watch_phase]++;
+      $display("[edge %0d] clamps opened at beat %0d: sample time %0d written to row %0d of each buffer at edges%s",
+               edge_index, watch_phase, watch_sample, row, edges);
+    end
+    watch_sample = -1;
+  endfunction
+
+  // The clamps opened at this edge: reset synchronizers, then follow the first counted sample time
+  // A sample time counts when its beat 0 is sampled at the pins at the opening edge or later.
+  function automatic void clamps_opened();
+    clamp_openings++;
+    last_open_edge = edge_index;
+    if (released_before !== 4'b1111) begin
+      fail($sformatf("reset synchronizer outputs %b at the clamp opening at edge %0d, expected 1111 in state UP",
+                     released_before, edge_index));
+    end else begin
+      released_openings++;
+    end
+    if (pin_sample < 0 || pin_sample + 1 >= last_sample || watch_sample >= 0) begin
+      idle_openings++;
+      $display("[edge %0d] clamps open, reset synchronizers %b, no running stream to follow", edge_index, released_before);
+      return;
+    end
+    watch_phase = pin_beat;
+    watch_sample = (pin_beat == 0) ? pin_sample : pin_sample + 1;
+    watch_open = edge_index;
+    for (int partition = 0; partition < 4; partition++) watch_written[partition] = -1;
+    $display("[edge %0d] clamps open at beat %0d of sample time %0d, reset synchronizers %b, first counted sample time %0d",
+             edge_index, pin_beat, pin_sample, released_before, watch_sample);
+  endfunction
+
+  always @(posedge clk) begin
+    logic open;
+    #(CLK_PERIOD_NS / 4.0);
+
+    // Buffer writes at this edge, and the word that the SRAM holds after them
+    if (watch_sample >= 0) begin
+      for (int partition = 0; partition < 4; partition++) begin
+        if (buffer_before[partition][73] === 1'b1 && buffer_before[partition][72:64] === 9'(watch_sample % BUFFER_ROWS)
+            && watch_written[partition] < 0) begin
+          watch_written[partition] = edge_index;
+          watch_data[partition] = buffer_before[partition][63:0];
+          watch_word[partition] = state.buffer_word(partition, watch_sample % BUFFER_ROWS);
+        end
+      end
+      if (edge_index >= watch_open + ROW_WRITE_EDGES) finish_row_check();
+    end
+
+    open = dut.\u_pwrseq.u_open_test_gate .X;
+    if (open === 1'b1 && clamps_before === 1'b0) clamps_opened();
+    clamps_before = open;
+  end
+
+  // Power-ups with the clamp opening at each beat of a running stream
+  // The first power-up measures the delay from power-good to the opening, the others return power-good at the
+  // beat that puts the opening on a phase still missing.
+  localparam int PHASE_ATTEMPTS = 8;
+  localparam int PHASE_OFF_CYCLES = 64;
+  localparam int PHASE_HOLD_CYCLES = 100000;
+  localparam int PHASE_STREAM_SAMPLES = 100000;
+
+  task automatic beat_phase_cycles();
+    string label;
+    int written_before [4];
+    int delay;
+    int faults_before;
+
+    label = "beat phases";
+    faults_before = errors;
+    reset_block();
+    case_events.delete();
+    expected_weights.delete();
+    expected_origin.delete();
+    next_event = 0;
+    stream_sample = 0;
+    stream_beat = 0;
+    last_sample = PHASE_STREAM_SAMPLES;
+    stream_on = 1'b1;
+    wait_state(STATE_UP, {label, ": after the reset"});
+    repeat (ROW_WRITE_EDGES) @(posedge clk);
+    written_before = phase_written;
+    delay = -1;
+    $display("[edge %0d] %s: power-good losses during a running stream, the clamps to open at beats 0, 1, 2 and 3",
+             edge_index, label);
+
+    for (int attempt = 0; attempt < PHASE_ATTEMPTS; attempt++) begin
+      int wanted;
+      int rise_beat;
+      longint rise_edge;
+
+      wanted = -1;
+      for (int phase = 3; phase >= 0; phase--) if (phase_written[phase] == written_before[phase]) wanted = phase;
+      if (wanted < 0) break;
+
+      // Drop power-good and wait in UP_WAIT with the rail down
+      @(posedge clk);
+      #(CLK_PERIOD_NS / 4.0);
+      loss_left = PHASE_HOLD_CYCLES;
+      wait_state(STATE_UP_WAIT, {label, ": after the loss"});
+      repeat (PHASE_OFF_CYCLES) @(posedge clk);
+
+      // Return power-good at the next falling edge, once that edge drives the beat wanted
+      #(CLK_PERIOD_NS / 4.0);
+      while (delay >= 0 && stream_beat != (wanted - delay % 4 + 4) % 4) begin
+        @(posedge clk);
+        #(CLK_PERIOD_NS / 4.0);
+      end
+      rise_beat = stream_beat;
+      rise_edge = edge_index + 1;
+      loss_left = 1;
+      wait_state(STATE_UP, {label, ": after the power-up"});
+      repeat (ROW_WRITE_EDGES) @(posedge clk);
+      if (last_open_edge < rise_edge) begin
+        fail($sformatf("%s: the clamps did not open after power-good returned at edge %0d", label, rise_edge));
+        break;
+      end
+      delay = int'(last_open_edge - rise_edge);
+      $display("[edge %0d] %s: power-good back at beat %0d (edge %0d), clamps open %0d edges later at beat %0d, %0s wanted",
+               edge_index, label, rise_beat, rise_edge, delay, (rise_beat + delay) % 4,
+               (rise_beat + delay) % 4 == wanted ? "as" : "not the beat");
+    end
+
+    // End the stream at a sample boundary
+    last_sample = stream_sample + 1;
+    while (stream_on) @(posedge clk);
+    for (int phase = 0; phase < 4; phase++) begin
+      if (phase_written[phase] == written_before[phase]) begin
+        fail($sformatf("%s: no power-up with the clamps opening at beat %0d wrote its first counted sample time",
+                       label, phase));
+      end
+    end
+    $display("[edge %0d] %s: first counted sample time written after openings at beats 0 to 3 (%0d, %0d, %0d, %0d), %0s",
+             edge_index, label, phase_written[0] - written_before[0], phase_written[1] - written_before[1],
+             phase_written[2] - written_before[2], phase_written[3] - written_before[3],
+             errors == faults_before ? "no fault" : $sformatf("%0d faults", errors - faults_before));
+  endtask
+
   // Reset, play the case and drain
   initial begin
     string path;
@@ -1129,6 +1375,7 @@ module power_cycle_tb;
     if (!trk_pwr_good) begin
       for (int partition = 0; partition < 4; partition++) rail_down(partition);
       registers_known = known_registers();
+      lose_state();
     end
     armed = 1'b1;
     fork
@@ -1178,6 +1425,16 @@ module power_cycle_tb;
 
     // Weight hold across a power cycle
     hold_cycle_phase(path);
+
+    // Clamp opening at each beat of the stream
+    beat_phase_cycles();
+
+    // Power-ups over the whole run
+    $display("power-cycle simulation: %0d clamp openings, reset synchronizers released at %0d, %0d without a stream; first counted sample time written after openings at beats 0 to 3: %0d, %0d, %0d, %0d; state lost %0d times",
+             clamp_openings, released_openings, idle_openings, phase_written[0], phase_written[1], phase_written[2],
+             phase_written[3], state_losses);
+    if (watch_sample >= 0) fail($sformatf("the write of sample time %0d was still awaited at the end", watch_sample));
+    if (clamp_openings == 0 || state_losses == 0) fail("no clamp opening or no power-down seen");
 
     if (errors == 0) begin
       $display("power-cycle simulation PASS");
