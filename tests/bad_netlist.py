@@ -121,6 +121,32 @@ def break_chain(design, arguments):
     print(f"tied the scan input of {chosen.cell} {chosen.name} low")
 
 
+def gate_clock(design, arguments):
+    """Gate every partition's clock with the sequencer's partitions-up register, so that it runs in UP alone"""
+    enable = design.find((arguments.enable, None))
+    drivers = [driver for driver in design.drivers.get(enable, []) if driver[0] != "port"]
+    if len(drivers) != 1 or drivers[0][1] != "Q":
+        raise SystemExit(f"{arguments.enable} is not driven by one register's Q")
+    test_mode = design.find(("test_mode", None))
+    if test_mode not in [design.find(bit) for bit in design.module.port_bits("input")]:
+        raise SystemExit("no test_mode input on the top")
+    partitions = sorted((instance for instance in design.module.instances.values() if instance.cell == "trk_part"),
+                        key=lambda instance: instance.name)
+    if not partitions:
+        raise SystemExit("no partition in the top")
+    for partition in partitions:
+        clock = partition.pins.get("clk")
+        if not clock or len(clock) != 1:
+            raise SystemExit(f"{partition.name} has no one-bit clk")
+        gated = (f"{partition.name}_gated_clk", None)
+        gate = netlist.Instance(f"{partition.name}_clk_gate", "sg13g2_slgcp_1")
+        gate.pins = {"CLK": list(clock), "GATE": [enable], "SCE": [test_mode], "GCLK": [gated]}
+        design.module.instances[gate.name] = gate
+        partition.pins["clk"] = [gated]
+        print(f"gated {partition.name}.clk ({netlist.bit_name(clock[0])}) with {gate.name}, "
+              f"GATE {netlist.bit_name(enable)}, SCE test_mode")
+
+
 def load_clock(arguments):
     """Add capacitance to one leaf net of the clock tree in a parasitics file"""
     names = {}
@@ -154,7 +180,7 @@ def load_clock(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a netlist copy with one fault")
-    parser.add_argument("fault", choices=["bypass-clamp", "drop-reset", "break-chain", "load-clock"])
+    parser.add_argument("fault", choices=["bypass-clamp", "drop-reset", "break-chain", "gate-clock", "load-clock"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", default="organdy_trk")
@@ -164,6 +190,7 @@ def main():
     parser.add_argument("--bit", type=int, default=0)
     parser.add_argument("--index", type=int, default=0, help="which scan register, in name order")
     parser.add_argument("--cap", type=float, default=2.0, help="pF added to a clock net")
+    parser.add_argument("--enable", default="u_pwrseq.parts_up_q", help="the register net that opens the clock gates")
     arguments = parser.parse_args()
 
     # A parasitics file is changed as text
@@ -179,8 +206,9 @@ def main():
         modules.setdefault("trk_part", box)
     others = [module for name, module in modules.items() if name != arguments.top and module.instances]
     design = netlist.Design(modules, arguments.top)
-    {"bypass-clamp": bypass_clamp, "drop-reset": drop_reset, "break-chain": break_chain}[arguments.fault](
-        design, arguments)
+    faults = {"bypass-clamp": bypass_clamp, "drop-reset": drop_reset, "break-chain": break_chain,
+              "gate-clock": gate_clock}
+    faults[arguments.fault](design, arguments)
 
     # Write the changed module, and the others as they were read
     with open(arguments.output, "w") as handle:

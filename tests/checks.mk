@@ -314,6 +314,11 @@ $(BAD_DIR)/chain_broken.v: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tests/bad_
 	@mkdir -p $(@D)
 	@python3 tests/bad_netlist.py break-chain $(CHECK_TOP_NETLIST) $@ --part $(CHECK_PART_NETLIST) --index 100
 
+# Partition clocks that run in UP alone
+$(BAD_DIR)/clock_gated.v: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tests/bad_netlist.py
+	@mkdir -p $(@D)
+	@python3 tests/bad_netlist.py gate-clock $(CHECK_TOP_NETLIST) $@ --part $(CHECK_PART_NETLIST)
+
 # Constraints with every clock period halved
 $(BAD_DIR)/half_period/func.sdc: $(wildcard $(CHECK_SDC_DIR)/*.sdc)
 	@mkdir -p $(@D)
@@ -355,7 +360,7 @@ $(BAD_DIR)/edge_fed.toml: FORCE
 	@sed 's/^sources\.VDD = \[/sources.VDD = [["TopMetal2", 1.0, 1997.95], /' signoff/$(TOP).toml >$@
 	@grep -q '^sources.VDD = \[\["TopMetal2", 1.0, 1997.95\], ' $@ || { echo "no VDD sources in signoff/$(TOP).toml"; exit 1; }
 
-own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR)/chain_broken.v \
+own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR)/chain_broken.v $(BAD_DIR)/clock_gated.v \
   $(BAD_DIR)/half_period/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef \
   $(BAD_DIR)/views/$(TOP)/$(TOP).lef $(BAD_DIR)/edge_fed.toml $(BAD_DIR)/spares_removed.def
 	@status=0; \
@@ -368,6 +373,8 @@ own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR
 	expect_failure "clamp check, one clamp bypassed" check-clamps CHECK_TOP_NETLIST=$(BAD_DIR)/clamp_bypassed.v; \
 	expect_failure "power-cycle simulation, one clamp bypassed" sim-power-cycle \
 	  CHECK_TOP_NETLIST=$(BAD_DIR)/clamp_bypassed.v OWN_DIR=$(BAD_DIR)/run; \
+	expect_failure "power-cycle simulation, partition clocks gated outside UP" sim-power-cycle \
+	  CHECK_TOP_NETLIST=$(BAD_DIR)/clock_gated.v OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "reset simulation, one reset removed" sim-reset CHECK_TOP_NETLIST=$(BAD_DIR)/reset_removed.v \
 	  OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "scan shift, one link broken" sim-scan CHECK_TOP_NETLIST=$(BAD_DIR)/chain_broken.v \
