@@ -3,8 +3,9 @@ Organdy-TRK design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second review of the plan followed with five
-more cases, and the review of the weight hold (``WHOLD``), which is added
-to the released top by a metal-only ECO, gave five more. Each row gives the failing case, its severity, the fix that the
+more cases, the review of the weight hold (``WHOLD``), which was added
+to the released top by a metal-only ECO, gave five more, and the review of
+the power work of release 1.5 five more. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. A bench run
 is named by its plusargs, as ``test=NAME``.
 
@@ -265,3 +266,88 @@ Weight hold
        ECO repairs an antenna violation on a touched net with a spare diode
        of the nearest group and a new route of that net.
      - ``make eco-top`` and the ECO's sign-off run
+
+Power work
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - Power is measured where it can move without saving power. A
+       ``from_ns``/``to_ns`` window between pilot windows in the
+       partition's configuration (counted four times at the top), a
+       ``macro_mw`` or another workload run lowers ``power_mw``, and the
+       drop check with it, with no circuit change. Removing pipeline
+       registers is credited for their clock pins while the glitches that
+       it adds are not counted.
+     - high
+     - The ``[power]`` settings stay as in release 1.4, and every power
+       figure is given with ``workload_ns`` and ``workload_energy_nj``
+       beside release 1.4's. No register is removed and no stage merged:
+       the changes stop the clock of registers that hold their value, so
+       no glitch is added. An SRAM read strobe that would have lowered
+       ``power_mw`` through the pins' probabilities alone was not made.
+     - The configurations' ``[power]`` tables against release 1.4's
+       (unchanged), ``runs/power.rst``
+   * - DR-19
+     - A partition clock gate that opens only in ``UP`` loses a sample after
+       power-up. The sequencer releases the partition reset in ``UP_OPEN``
+       and waits four cycles for the reset synchronizers, which see no edge
+       while the gate is shut. Beat 0 of the first sample time reaches a
+       partition register still in reset, no row is written, and a window
+       over that row reads the row left from before power-down. The
+       power-cycle simulation cannot see it, since partition state survives
+       the off phase there.
+     - high
+     - ``clk`` runs at every partition pin in ``UP_RESET``, ``UP_OPEN``
+       and ``UP``, and whenever ``test_mode`` is high. A gate may stop it
+       only in ``DOWN_WAIT``, ``OFF`` and ``UP_WAIT``. The top has no such
+       gate. Inside a partition the reset synchronizer runs on the
+       ungated ``clk``, and every gate is a data enable of its own bank.
+       The power-cycle simulation puts an unknown into every partition
+       register, latch and SRAM word while the rail is down.
+     - ``make sim-power-cycle`` (synchronizers released by the clamps'
+       opening edge, first sample time written at each beat phase), which
+       fails on a copy with a partition gate that opens only in ``UP``
+       (``make own-bad-inputs``)
+   * - DR-20
+     - ``trk_off`` power is taken with an idle top. In ``trk_off`` the
+       pass-through, the sample stream and the estimate stream go on, and
+       the bench drives 192 new pass-through bits each cycle, so an idle-top
+       figure understates the VDD power that the chip budgets.
+     - medium
+     - ``trk_off`` power is the workload's traffic with ``PWR_CMD`` = 1
+       after reset and the window taken in ``OFF``, VDD alone and VDD_TRK
+       counted 0. An idle top is a second row only.
+     - ``make power-modes``: its log shows ``PWR_STATUS`` in ``OFF`` over
+       the window, the pass-through toggling and ``HDR_DROP_OFF`` counting
+   * - DR-21
+     - A missed target or a new survivor blocks the release. A failing goal
+       is open, and ``--release`` allows nothing open. The partition's
+       mutant score is on its bar, and with the bench locked a new survivor
+       cannot be answered by a better test.
+     - medium
+     - If three well-founded attempts leave the block above 34.5 mW, the
+       goal stays open in ``signoff/pending`` and the release stands as
+       SIGNOFF OPEN on that one row. Sign-off's mutant check runs on each
+       RTL change before it lands.
+     - ``--only mutants`` on each change, the release runs
+   * - DR-22
+     - Rolling the weight hold's patch into the RTL breaks the build. The
+       ECO make file applies ``eco/whold.patch`` to a copy, ``make signoff``
+       runs the ECO and takes the top's views from the ECO's layout, and
+       CI's ECO lane runs the copy. With the patch already in the checkout,
+       or removed, each fails before the views are built.
+     - high
+     - The roll-in commit removes the patch. The ECO's stages, CI lane and
+       configuration run only when ``eco/`` holds a patch, and the top's
+       views are then those of its own layout.
+     - ``make ci`` at that commit, a clean ``make signoff`` with ``eco/``
+       empty
