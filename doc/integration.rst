@@ -680,8 +680,12 @@ Late changes
 Both levels hold groups of spare cells (the plan's section Spare cells), so
 a late change can be made in metal alone, on the layout of a release. The
 views list them with their places in ``<level>_spares.csv``. The weight hold
-of release 1.4 was made in this way, and the steps are those you would
-follow for another change:
+of release 1.4 was made in this way. Release 1.5 carries the weight hold in
+its RTL and is a new full layout, so ``eco/`` now holds no patch, and
+``make`` runs none of the ECO's stages, runs or checks and builds the top's
+views from its own layout. The ECO's scripts stay as the way to make the
+next metal-only change on release 1.5. They last ran at release 1.4, which
+you rebuild from its commit (``216a22f``). The steps are these:
 
 1. Write the change as RTL and tests, and keep it as a patch in ``eco/``.
    The release's own RTL, tests and layout scripts stay as they are, so that
