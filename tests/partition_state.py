@@ -206,11 +206,20 @@ def write_module(handle, partitions, groups, models, points, path, source):
     handle.write("  endtask\n\n")
 
     # Unknown elements by kind, read at their pins where the cell shows them
+    # A clock gate's latch is open while its clock is held low, so it counts as lost when it follows a known
+    # enable: it then holds nothing from before the rail went down.
+    def lost(partition, instance, element, kind):
+        state = f"$isunknown({scope(partition, instance.name)}.{element['state']})"
+        if kind != "clock_gate":
+            return state
+        cell = scope(partition, instance.name)
+        return f"{state} || ({cell}.CLK === 1'b0 && !$isunknown({cell}.GATE | {cell}.SCE))"
+
     for kind, function in (("register", "unknown_registers"), ("latch", "unknown_latches"),
                            ("clock_gate", "unknown_clock_gates")):
         handle.write(f"  function automatic int {function}(int partition);\n    int count;\n    count = 0;\n")
         case_block(handle, partitions, lambda partition: [
-            f"count += int'($isunknown({scope(partition, instance.name)}.{element['state']}));"
+            f"count += int'({lost(partition, instance, element, kind)});"
             for instance in groups[kind] for element in models[instance.cell]["elements"]])
         handle.write("    return count;\n  endfunction\n\n")
 

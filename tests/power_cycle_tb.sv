@@ -344,7 +344,7 @@ module power_cycle_tb;
       words += state.unknown_words(partition);
     end
     state_losses++;
-    $display("[edge %0d] VDD_TRK was down: %0d of %0d registers, %0d of %0d latches, %0d of %0d clock-gate latches and %0d of %0d SRAM words unknown%s",
+    $display("[edge %0d] VDD_TRK was down: %0d of %0d registers, %0d of %0d latches, %0d of %0d clock-gate latches (unknown or open to a known enable) and %0d of %0d SRAM words unknown%s",
              edge_index, registers, 4 * state.REGISTERS, latches, 4 * state.LATCHES, gates, 4 * state.CLOCK_GATES, words,
              4 * state.SRAM_WORDS, state.NETLIST ? "" : " (partition RTL, registers not modelled)");
     if (registers + latches + gates + words == 0) fail("no partition register, latch or SRAM word was unknown while VDD_TRK was down");
