@@ -62,7 +62,7 @@ endef
 own-checks:
 	@status=0; \
 	for target in check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew check-spares check-taps \
-	  check-floorplan-top; do \
+	  check-floorplan-top power-report power-modes; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "--- $$target: FAILED"; }; \
 	done; \
@@ -345,6 +345,13 @@ $(BAD_DIR)/spares_removed.def: FORCE
 	@awk '/^ *- spare_00_sdfrbpq_1_/ { skip = 1 } !skip { print } skip && /;/ { skip = 0 }' $(CHECK_TOP_DEF) >$@
 	@! grep -qE "^ *- spare_00_sdfrbpq_1_[0-9]+ " $@ || { echo "spare flops still in $@"; exit 1; }
 
+# Both levels' sign-off runs linked, the partition's power table cut short
+$(BAD_DIR)/power_runs/$(PART)/power/instances.tsv: FORCE
+	@test -s $(POWER_RUNS)/$(PART)/power/instances.tsv || { echo "no power table in $(POWER_RUNS)/$(PART)"; exit 1; }
+	@rm -rf $(BAD_DIR)/power_runs && mkdir -p $(BAD_DIR)/power_runs
+	@cp -rs $(abspath $(POWER_RUNS)/$(PART)) $(abspath $(POWER_RUNS)/$(TOP)) $(BAD_DIR)/power_runs/
+	@rm $@ && head -n 20000 $(POWER_RUNS)/$(PART)/power/instances.tsv >$@
+
 # Views linked to the built ones, the top's abstract without its VDD pin
 $(BAD_DIR)/views/$(TOP)/$(TOP).lef: FORCE
 	@test -s $(VIEWS_DIR)/$(TOP)/$(TOP).lef || { echo "no views in $(VIEWS_DIR)"; exit 1; }
@@ -362,7 +369,8 @@ $(BAD_DIR)/edge_fed.toml: FORCE
 
 own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR)/chain_broken.v $(BAD_DIR)/clock_gated.v \
   $(BAD_DIR)/half_period/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef \
-  $(BAD_DIR)/views/$(TOP)/$(TOP).lef $(BAD_DIR)/edge_fed.toml $(BAD_DIR)/spares_removed.def
+  $(BAD_DIR)/views/$(TOP)/$(TOP).lef $(BAD_DIR)/edge_fed.toml $(BAD_DIR)/spares_removed.def \
+  $(BAD_DIR)/power_runs/$(PART)/power/instances.tsv
 	@status=0; \
 	expect_failure() { \
 	  name=$$1; shift; \
@@ -390,6 +398,8 @@ own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR
 	  CHECK_TOP_DEF=$(BAD_DIR)/spares_removed.def OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "tap check, a VDD source at a strap end of release 1.0" check-taps \
 	  TAPS_CONFIG=$(BAD_DIR)/edge_fed.toml; \
+	expect_failure "power report, the partition's power table cut short" power-report \
+	  POWER_RUNS=$(BAD_DIR)/power_runs OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "power modes, trk_off window opened before the sequencer reaches OFF" power-mode-trk_off \
 	  POWER_FROM_trk_off=2000 POWER_DIR=$(BAD_DIR)/run/power_modes THREADS=$(POWER_THREADS); \
 	if [ $$status = 0 ]; then echo "own bad inputs PASS: every check failed on its bad input"; \
