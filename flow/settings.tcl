@@ -170,7 +170,10 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set rcx_rules $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # Finish
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The rows are filled before detailed routing, so that the router sees every cell. Filling takes
+# the widest cell that fits, so a gap of four sites or more gets decap cells and only the rest
+# of it filler cells. fill_4 and fill_8 are left out, since they would take those gaps first.
+set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell sg13g2_antennanp
 set antenna_ratio_margin 30
 

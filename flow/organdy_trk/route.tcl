@@ -71,9 +71,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Fill the rows before detailed routing
-# Filler cells alone: the kit's decap cells break Metal1 spacing (M1.b).
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill the rows before detailed routing, decap cells first
+# The arms' blockages keep them empty, for the Activ fill.
+filler_placement $filler_cells
 global_connect
 check_placement
 

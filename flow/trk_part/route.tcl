@@ -55,6 +55,11 @@ report_worst_slack -min
 report_tns -min
 save_stage 7_grt
 
+# Fill the rows, decap cells first
+filler_placement $filler_cells
+global_connect
+check_placement
+
 # Route in detail
 detailed_route -output_drc $out/8_route_drc.rpt -verbose 1
 save_stage 8_route
