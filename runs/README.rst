@@ -257,6 +257,25 @@ that of the cells and macros, in um^2.
      - 0
      - 0
      - 449,269
+   * - `decap <decap.rst>`_
+     - ``trk_part``
+     - build of commit ``318bd2a``, decap cells placed before detailed
+       routing, drc
+     - +0.84
+     - 0.0
+     - +0.06 (fast)
+     - 0
+     - 0
+     - 300,227
+   * - `decap <decap.rst>`_
+     - ``organdy_trk``
+     - the same build, decap cells placed before detailed routing, drc
+     - +0.903
+     - 0.0
+     - +0.058
+     - 0
+     - 6,144 (the SRAMs' pin grid)
+     - 452,872
 
 The record `ir <ir.rst>`_ gives the static drop of every rail at both levels
 for the edge feed of release 1.0 and the taps of releases 1.1, 1.2 and 1.3, and
