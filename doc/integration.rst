@@ -547,6 +547,12 @@ again.
 Weights are held in every power state. Estimates that arrive while the
 partitions are not up are dropped and counted in ``HDR_DROP_OFF``.
 
+From release 1.5 each partition's rows hold the kit's decap cells, 1.08 nF
+a partition and 4.32 nF on VDD_TRK in all (record ``decap`` in ``runs/``).
+The switch charges them with the rail at every power-up, 5.2 nC at 1.2 V,
+so size its ramp for that charge beside the partitions' own current. The
+block's inrush current was not analysed.
+
 Scan test
 ---------
 

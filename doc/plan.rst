@@ -189,6 +189,18 @@ Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV derates and
 0.3 ns uncertainty. Hold is timed at the slow and the fast corner with
 0.05 ns.
 
+A register bank that holds its value between strobes sits behind a clock
+gate (``trk_clock_gate``, on ``sg13g2_slgcp_1``) whose enable is the bank's
+own load condition or the strobe that says when its reader takes it, and
+``test_mode`` opens every gate. The bank then loads the same values in the
+same cycles as without the gate. ``clk`` itself runs at every partition pin
+in every state of the sequencer: the top has no gate on it, and each
+partition's reset synchronizer runs on its ungated ``clk``. A gate on the
+partitions' clock may stop it only in ``DOWN_WAIT``, ``OFF`` and
+``UP_WAIT``, since the synchronizers must release before the clamps open
+(design review DR-19). The power record in ``runs/`` (record ``power``)
+names the banks and what their gates saved.
+
 Clock distribution of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -377,6 +389,12 @@ delays. That path is an asynchronous input with a maximum-delay bound.
 
 ``upf/organdy_trk.upf`` declares VDD, VDD_TRK and VSS, the two domains and
 the isolation that the RTL already contains.
+
+Both levels fill their rows with the kit's decap cells (``sg13g2_decap_8``
+and ``sg13g2_decap_4``) ahead of detailed routing, so that the router sees
+them, and filler cells take only the gaps under four sites. The top's arms
+stay empty for the Activ fill. The decap capacitance and leakage of each
+rail are in the record ``decap`` in ``runs/``.
 
 Floorplan
 ---------
