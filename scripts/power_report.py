@@ -50,6 +50,7 @@ TOP_REGISTER_UNIT = {"trk_part": "port registers and control"}
 
 CLOCK_UNIT = "clock network"
 SPARE_UNIT = "spares"
+DECAP_UNIT = "decap cells"
 PARTITION_UNIT = "partitions"
 NO_UNIT = "no unit"
 
@@ -63,7 +64,7 @@ KIND_ROWS = [
                        "register clock pins"]),
     ("registers", ["registers without clock pins"]),
     ("combinational", ["other logic", "repair buffers", "port buffers", "hold and delay cells", "tie cells",
-                       "spare cells", "antenna and fill"]),
+                       "spare cells", "decap cells", "antenna and fill"]),
     ("macros", ["SRAM macros", "partitions"]),
 ]
 
@@ -992,7 +993,9 @@ class Analysis:
         self.unlisted = 0
         for name in self.power:
             if name not in self.instances:
-                if self.total_w(name) == 0.0:
+                if "decap" in self.table_cells[name]:
+                    self.kind[name] = "decap cells"
+                elif self.total_w(name) == 0.0:
                     self.unlisted += 1
                 else:
                     self.kind[name] = "antenna and fill"
@@ -1209,7 +1212,7 @@ class Analysis:
             self.unit[name] = CLOCK_UNIT
         for name in self.kind:
             if name not in self.instances:
-                self.unit[name] = NO_UNIT
+                self.unit[name] = DECAP_UNIT if self.kind[name] == "decap cells" else NO_UNIT
         self.traced = set(traced)
 
     @staticmethod
@@ -1353,7 +1356,7 @@ class Analysis:
                 row[6] += sum(values)
             for index in range(3):
                 row[index + 3] += values[index]
-        order = self.unit_names + [CLOCK_UNIT, SPARE_UNIT, PARTITION_UNIT, NO_UNIT]
+        order = self.unit_names + [CLOCK_UNIT, SPARE_UNIT, DECAP_UNIT, PARTITION_UNIT, NO_UNIT]
         table = []
         grand = 0.0
         for unit in order + sorted(set(rows) - set(order)):
