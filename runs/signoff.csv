@@ -2,19 +2,19 @@ name,figure,value
 organdy_trk,bench_header_latency_cycles,7
 organdy_trk,bench_samples_per_cycle,1
 organdy_trk,bench_weight_latency_cycles,40
-organdy_trk,cell_area_um2,449269
+organdy_trk,cell_area_um2,454280
 organdy_trk,core_area_um2,8.43394e+06
 organdy_trk,die_area_um2,8.82e+06
 organdy_trk,excepted_endpoints,2375
 organdy_trk,exceptions,18
-organdy_trk,hold_slack_ns,0.063042
+organdy_trk,hold_slack_ns,0.114144
 organdy_trk,max_delays_ns,20.34
 organdy_trk,period_ns,8.68
-organdy_trk,power_mw,38.364
-organdy_trk,setup_slack_ns,1.07267
-organdy_trk,synth_cells,16588
-organdy_trk,timed_endpoints,39066
-organdy_trk,wire_length_um,3.4751e+06
+organdy_trk,power_mw,33.2728
+organdy_trk,setup_slack_ns,0.873318
+organdy_trk,synth_cells,16322
+organdy_trk,timed_endpoints,39061
+organdy_trk,wire_length_um,3.5519e+06
 organdy_trk_eco,bench_header_latency_cycles,7
 organdy_trk_eco,bench_samples_per_cycle,1
 organdy_trk_eco,bench_weight_latency_cycles,40
@@ -34,16 +34,16 @@ organdy_trk_eco,wire_length_um,3.48431e+06
 trk_part,bench_header_latency_cycles,7
 trk_part,bench_samples_per_cycle,1
 trk_part,bench_weight_latency_cycles,40
-trk_part,cell_area_um2,300238
-trk_part,core_area_um2,945433
-trk_part,die_area_um2,973723
+trk_part,cell_area_um2,297961
+trk_part,core_area_um2,945012
+trk_part,die_area_um2,973295
 trk_part,excepted_endpoints,8
 trk_part,exceptions,5
-trk_part,hold_slack_ns,0.068101
+trk_part,hold_slack_ns,0.067759
 trk_part,max_delays_ns,2.88
 trk_part,period_ns,8.68
-trk_part,power_mw,5.13026
-trk_part,setup_slack_ns,1.01738
-trk_part,synth_cells,18226
-trk_part,timed_endpoints,12648
-trk_part,wire_length_um,782890
+trk_part,power_mw,4.10849
+trk_part,setup_slack_ns,1.15491
+trk_part,synth_cells,18192
+trk_part,timed_endpoints,12662
+trk_part,wire_length_um,788393
