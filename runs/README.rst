@@ -276,9 +276,46 @@ that of the cells and macros, in um^2.
      - 0
      - 6,144 (the SRAMs' pin grid)
      - 452,872
+   * - `power <power.rst>`_
+     - ``trk_part``
+     - roll-in of the weight hold (``318bd2a``), ``--only power,slack``
+     - +1.017
+     - 0.0
+     - +0.068 (fast)
+     - 0
+     - not run
+     - 300,238
+   * - `power <power.rst>`_
+     - ``organdy_trk``
+     - the same build, ``--only power,slack``
+     - +0.698
+     - 0.0
+     - +0.073 (fast)
+     - 0
+     - not run
+     - not reported
+   * - `power <power.rst>`_
+     - ``trk_part``
+     - clean build and sign-off of release 1.5 (``cb7fb31``): clock gates,
+       beat slots, decap cells
+     - +1.155
+     - 0.0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 297,961
+   * - `power <power.rst>`_
+     - ``organdy_trk``
+     - the same build and sign-off
+     - +0.873
+     - 0.0
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 454,280
 
 The record `ir <ir.rst>`_ gives the static drop of every rail at both levels
 for the edge feed of release 1.0 and the taps of releases 1.1, 1.2 and 1.3, and
 `power_cycle <power_cycle.rst>`_ the clamp and power-cycle results of the
 release 1.0 build. The record `power_modes <power_modes.rst>`_ gives the power
-of each rail in ``func``, ``trk_off`` and ``shift`` on release 1.4's layout.
+of each rail in ``func``, ``trk_off`` and ``shift`` on release 1.5's layout.

@@ -230,12 +230,45 @@ Run times
    * - top's drc (``signoff --only drc -j 4``)
      - 41 min 45 s
 
+Release 1.5
+-----------
+
+The clean build and whole sign-off of release 1.5 (commit ``cb7fb31``) carry
+the decap cells at both levels with the clock gates of that release, and
+close what the runs above left open: lvs passed at both levels, the
+partition's drc and lvs passed, and the top's drc then took the partitions
+as black boxes and passed, 0 markers with density on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``trk_part`` (each of four)
+     - ``organdy_trk``
+   * - decap cells
+     - 32,476 (3,722 ``decap_4``, 28,754 ``decap_8``)
+     - 274,569 (4,314 ``decap_4``, 270,255 ``decap_8``)
+   * - decap capacitance
+     - 1.087 nF on the partition's VDD, 4.35 nF on VDD_TRK for all four
+     - 9.66 nF on VDD
+   * - decap leakage, typical, in sign-off's power
+     - 24.2 uW, 96.8 uW on VDD_TRK for all four
+     - 215.5 uW on VDD
+   * - Activ density, release 1.4
+     - 35.49%
+     - 36.13%
+   * - Activ density, release 1.5
+     - 40.90%
+     - 43.76%
+
+Sign-off's power table holds every decap cell with its leakage
+(``power/instances.tsv``), so the power figures of release 1.5 count it
+(record ``power``). The top's drc took 2,627 s in the release build's run,
+against 1,431 s for release 1.4, as the decap cells' shapes add to the
+deck's work.
+
 Not checked
 -----------
 
-Only drc was run through sign-off. The partition's lvs, and with it a clean
-drc of the top, were not run, nor power, drop, antenna or timing sign-off.
-Sign-off's own netlist leaves out cells without signal pins, so its power
-figure may not count the decap cells' leakage. The off-chip load switch now
-charges 4.32 nF on VDD_TRK at power-up, which the integration notes do not
-mention yet.
+The load switch's inrush into the decap cells on VDD_TRK, and the
+decoupling that they give against dynamic drop, were not analysed.

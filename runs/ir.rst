@@ -394,7 +394,69 @@ mouth. The taps carry VDD 3.56 to 3.91 mA (14.87 mA in all), VDD_TRK 4.26 to
 release 1.4 wires 16 spare cells in metal and adds no cell, so its own
 sign-off run's drop is the same: VDD 4.66 mV, VSS 4.19 mV, VDD_TRK 0.57 mV.
 
-The maps below are those of release 1.3. They show the worst drop in each
+Release 1.5
+-----------
+
+Release 1.5 (commit ``cb7fb31``) stops idle register banks with clock gates
+at both levels and fills both levels with decap cells, so the power at the
+workload fell from 38.36 to 33.27 mW. The partition is 0.48 um narrower, and
+the taps moved with the partitions' inner edges; the sign-off sources stay
+where they were, inside the moved pins. From the release build's sign-off
+runs (``make ir-figures``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop (mV)
+     - Drop (%)
+     - At 1.25 times (mV)
+   * - ``trk_part``
+     - VDD_TRK
+     - 0.237
+     - 0.020
+     - 0.296
+   * - ``trk_part``
+     - VSS
+     - 0.231
+     - 0.019
+     - 0.289
+   * - ``organdy_trk``
+     - VDD
+     - 4.754
+     - 0.396
+     - 5.942
+   * - ``organdy_trk``
+     - VDD_TRK
+     - 0.460
+     - 0.038
+     - 0.575
+   * - ``organdy_trk``
+     - VSS
+     - 4.454
+     - 0.371
+     - 5.567
+   * - both levels
+     - VSS
+     - 4.685
+     - 0.390
+     - 5.856
+   * - both levels
+     - VDD_TRK
+     - 0.697
+     - 0.058
+     - 0.871
+
+The worst sum of both levels is 5.94 mV at 1.25 times the power (VDD at the
+top alone, at ``rebuffer256`` in the channel's west mouth), against 24 mV.
+The top's worst drop rose by 0.09 mV though its own power fell; the cause
+was not analysed.
+The taps carry VDD 3.35 to 3.58 mA (13.85 mA in all), VDD_TRK 3.41 to 3.43
+mA (13.70 mA), VSS 6.80 to 6.99 mA (27.55 mA), at most 0.45 mA/um at 1.25
+times the power.
+
+The maps below are those of release 1.5. They show the worst drop in each
 10 um bin of the top, from dark blue at none to red at the rail's worst. Grey bins hold no cell. The VDD_TRK
 and VSS maps carry each partition's own drop, placed in each of the four
 instances with its orientation, on top of the top's drop at that

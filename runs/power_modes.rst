@@ -4,10 +4,12 @@ power_modes: power by rail in func, trk_off and shift
 Sign-off computes power for the ``func`` workload alone. ``make
 power-modes`` adds ``trk_off`` and ``shift``, and computes ``func`` again by
 the same method, so that its difference from sign-off gives the method's
-tolerance. The figures below come from the build of release 1.4's data: the
-final netlists of both levels (``build/pnr/*/final.v``), whose top is the
-layout that the weight hold's metal-only ECO started from, and sign-off's
-typical extraction of each level.
+tolerance. The figures below come from the clean build of release 1.5
+(commit ``cb7fb31``, ``make power-modes`` among the own checks of ``make
+signoff``): the final netlists of both levels (``build/pnr/*/final.v``) and
+sign-off's typical extraction of each level. An earlier run of the same
+method on release 1.4's data gave 34.54 mW in ``func`` against sign-off's
+38.36 mW, the same shortfall of 10%.
 
 Method
 ------
@@ -74,42 +76,39 @@ Results
      - Total (mW)
    * - ``func``, workload
      - 1,812.2 us, 208,777 cycles
-     - 15.80
-     - 18.74
-     - 34.54
+     - 15.15
+     - 15.13
+     - 30.28
    * - ``trk_off``, workload traffic
      - 1,810.8 us, 208,619 cycles
-     - 15.60
+     - 14.93
      - 0 (off)
-     - 15.60
+     - 14.93
    * - ``trk_off``, idle
      - 200.3 us, 23,078 cycles
-     - 6.85
+     - 5.88
      - 0 (off)
-     - 6.85
+     - 5.88
    * - ``shift``, 25 MHz
      - 400.0 us, 10,000 cycles
-     - 12.11
-     - 27.71
-     - 39.82
+     - 12.50
+     - 27.23
+     - 39.73
 
-Every mode had activity on all 377,423 cell pins and parasitics on every net
-but 1,976 drivers, none of which drives a load (spare cells' outputs). In
-``trk_off`` the partitions, held in reset in the simulation, would draw 5.98
-mW (5.76 mW idle), which counts 0 since VDD_TRK is off. In ``shift`` the
-SRAMs draw 4.63 mW of VDD_TRK, because their controls come from registers on
-the chains, and the clamps 0.24 mW of VDD.
+Every mode had activity on all 377,970 cell pins and parasitics on every net
+but 1,920 drivers, none of which drives a load (spare cells' outputs). In
+``trk_off`` the partitions, held in reset in the simulation, would draw 4.37
+mW (4.13 mW idle), which counts 0 since VDD_TRK is off. In ``shift`` the
+SRAMs draw 4.64 mW of VDD_TRK, because their controls come from registers on
+the chains, and the clamps 0.26 mW of VDD.
 
-Against sign-off's 38.36 mW for ``func`` the method gives 3.82 mW (10.0%)
-less. Switching power agrees to the microwatt (11.111 mW both) and so does
-leakage. The whole difference is internal power, and it lies in the scan
-flops: for the same pin activity the router's timer puts their internal power
-lower than sign-off's timer, 5.43 against 7.47 uW on a transmit flop (*Tools*,
-section Power by mode). Over the block the flops' internal power is 7.17 mW here
-against 10.99 mW at sign-off, 1.53 times as much. Every other group of cells
-comes within 0.2% of sign-off: the top's other cells 10.717 against 10.721
-mW, the partitions' 5.243 against 5.243 mW and their SRAMs 10.088 against
-10.072 mW.
+Against sign-off's 33.27 mW for ``func`` the method gives 2.99 mW (9.0%)
+less. Switching power agrees to the microwatt (10.837 mW both) and so does
+leakage (0.336 mW). The whole difference is internal power, and it lies in
+the scan flops: for the same pin activity the router's timer puts their
+internal power lower than sign-off's timer (*Tools*, section Power by mode).
+Over the block the flops' internal power is 5.65 mW here against 8.64 mW at
+sign-off, 1.53 times as much.
 
 .. list-table::
    :header-rows: 1
@@ -119,22 +118,22 @@ mW, the partitions' 5.243 against 5.243 mW and their SRAMs 10.088 against
      - Sign-off (mW)
      - Difference
    * - VDD
-     - 15.80
-     - 17.84
-     - -2.04 mW (-11.4%)
+     - 15.15
+     - 16.84
+     - -1.69 mW (-10.0%)
    * - VDD_TRK
-     - 18.74
-     - 20.52 (4 x 5.13)
-     - -1.78 mW (-8.7%)
+     - 15.13
+     - 16.43 (4 x 4.108)
+     - -1.30 mW (-7.9%)
    * - total
-     - 34.54
-     - 38.36
-     - -3.82 mW (-10.0%)
+     - 30.28
+     - 33.27
+     - -2.99 mW (-9.0%)
 
 The other modes carry the same shortfall, and more of it where flops are a
-larger share. Their flops' internal power on the counted rails is 3.92 mW in
-``trk_off``, 2.32 mW in the idle top and 13.53 mW in ``shift``. Scaled by
-``func``'s 1.53, sign-off's timer would give about 17.7, 8.1 and 47.0 mW, so
+larger share. Their flops' internal power on the counted rails is 3.51 mW in
+``trk_off``, 1.91 mW in the idle top and 13.52 mW in ``shift``. Scaled by
+``func``'s 1.53, sign-off's timer would give about 16.8, 6.9 and 46.9 mW, so
 budget with those figures until the timers agree.
 
 From the ``trk_off`` log::
@@ -155,7 +154,7 @@ From the ``trk_off`` log::
 ``OFF`` each time. In ``func`` the 20 weight updates and the nine counters
 equal the case's, so the netlists tracked as the model does.
 
-The whole run took 720 s at three threads, 488 s of it the ``func``
+The whole run took 741 s at three threads in the release build, 541 s of it the ``func``
 simulation. The bad input ``POWER_FROM_trk_off=2000`` (in ``make
 own-bad-inputs``) opens the window in ``UP_WAIT`` and fails::
 
