@@ -9,13 +9,14 @@ VDD_TRK, which an off-chip load switch provides under the block's control.
 Every port is registered inside the block.
 
 Figures that depend on the layout come from the clean build and sign-off
-run of commit ``216a22f`` (``make signoff``, recorded in ``runs/signoff.csv``
-and in the records ``spares`` and ``eco_whold`` of ``runs/``), and each names
-the report that gave it. That commit is release 1.3, which added spare cells
-to both levels and widened the partition to 1,091.52 um, and release 1.4,
-which added the weight hold (``WHOLD``) as a metal-only ECO on release 1.3's
-top. The pins are unchanged; the supply taps moved with the partitions'
-inner edges (section Supplies).
+run of commit ``cb7fb31`` (``make signoff``, recorded in ``runs/signoff.csv``
+and in the records ``power``, ``power_modes`` and ``decap`` of ``runs/``),
+and each names the report that gave it; a figure that an earlier release
+gave says so. That commit is release 1.5, which carries the weight hold
+(``WHOLD``) in its RTL, stops idle register banks with clock gates and
+fills both levels with decap cells. The pins are unchanged. The partition
+is 0.48 um narrower than in release 1.4, and the supply taps moved with the
+partitions' inner edges (section Supplies).
 
 Pins
 ----
@@ -123,9 +124,8 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The table gives that mean, from ``clk`` or ``pclk``
-at the pin to the registers, with a ``sg13g2_buf_4`` driving the pin. It
-also gives the spread from the earliest to the latest register, with the 5%
-derates.
+at the pin to the registers, with a ``sg13g2_buf_4`` driving the pin, and
+how far from it the registers behind ports lie, with the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -133,40 +133,36 @@ derates.
    * - Clock
      - Corner
      - Mean at the registers (ns)
-     - Earliest to latest (ns)
+     - Registers behind ports, farthest from the mean (ns)
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 1.691
-     - 1.441 to 1.884
+     - 1.771
+     - 0.094
    * - ``clk``
      - typical, 1.20 V, 25 C
-     - 1.065
-     - not reported
+     - 1.120
+     - 0.051
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 0.713
-     - 0.587 to 0.807
+     - 0.750
+     - 0.032
    * - ``pclk``
      - slow
-     - 0.724
-     - 0.672 to 0.831
+     - 0.948
+     - 0.029
    * - ``pclk``
      - typical
-     - 0.462
-     - not reported
+     - 0.602
+     - 0.013
    * - ``pclk``
      - fast
-     - 0.318
-     - 0.281 to 0.375
+     - 0.413
+     - 0.010
 
-The means come from the clocks check of the top's sign-off run. The spreads
-come from the ``report_clock_latency`` output at the end of the route log of
-the top (``build/pnr/organdy_trk/route.log``, slow and fast only), over the
-top's own registers. Sign-off scales wire capacitance
-by 1.12 at the slow corner and the router's extraction does not, so the two
-sources differ by a few picoseconds. The same clocks check puts every
-register behind a port within 0.095 ns of the ``clk`` mean and within
-0.039 ns of the ``pclk`` mean in ``func`` at the slow corner.
+Both columns come from the clocks check of the top's sign-off run of
+release 1.5, in ``func``. Release 1.4 had a ``clk`` mean of 1.783 ns at the
+slow corner, with the registers behind ports within 0.115 ns of it, so your
+tree moves by 0.012 ns at most.
 
 Since release 1.2 the block distributes ``clk`` over a designed trunk from
 the pin, whose branches to the partitions, the spine's registers and clock
@@ -331,28 +327,28 @@ width; the block holds nothing of yours within 5 um of a pin's sides.
      - At 1.25 times (mA)
      - Density at 1.25 times (mA/um)
    * - VDD
-     - 1,610.88 and 2,589.12, the spine's quarter points
+     - 1,610.64 and 2,589.36, the spine's quarter points
      - 10
-     - 3.40 to 3.75
-     - 4.68 at most
-     - 0.47
+     - 3.35 to 3.58
+     - 4.47 at most
+     - 0.45
    * - VDD_TRK
-     - 576.00 and 3,624.00, over the partitions' middles
+     - 575.76 and 3,624.24, over the partitions' middles
      - 12
-     - 4.16 to 4.18
-     - 5.23 at most
-     - 0.44
+     - 3.41 to 3.43
+     - 4.29 at most
+     - 0.36
    * - VSS
-     - 1,121.76 and 3,078.24, the partitions' inner edges
+     - 1,121.28 and 3,078.72, the partitions' inner edges
      - 20
-     - 7.48 to 8.08
-     - 10.10 at most
-     - 0.51
+     - 6.80 to 6.99
+     - 8.74 at most
+     - 0.44
 
 The kit's DC limit for TopMetal2 is 16 mA/um of width, so the widest share
-uses 3% of it. A tap's current is the sign-off run's solution through the
-pin's inner end (``scripts/tap_currents.py``, part of ``make ir-figures``);
-the four taps of a rail share its current within 12%. Inside the block each
+uses 3% of it. A tap's current is release 1.5's sign-off run's solution
+through the pin's inner end (``scripts/tap_currents.py``, part of ``make
+ir-figures``); the four taps of a rail share its current within 7%. Inside the block each
 tap is a stub of its rail from the rail's outermost TopMetal2 strap; the
 straps run east to west inside the core, in groups of VDD_TRK, VSS and VDD
 every 78 um, and the other rails' straps are opened around each stub.
@@ -379,20 +375,23 @@ the testbench (``test=workload``) at the typical corner. There each supply is
      - Source
    * - VDD
      - the top's always-on logic
-     - 17.09 mW
-     - 14.2 mA
-     - the top's sign-off run: 37.12 mW in all, less the partitions' 20.03 mW
+     - 16.84 mW
+     - 14.0 mA
+     - the top's sign-off run: 33.27 mW in all, less the partitions' 16.43 mW
    * - VDD_TRK
      - the four partitions
-     - 20.03 mW
-     - 16.7 mA
-     - the partition's sign-off run, 5.01 mW for each copy (its SRAMs
-       2.52 mW of it)
+     - 16.43 mW
+     - 13.7 mA
+     - the partition's sign-off run, 4.11 mW for each copy (its SRAMs
+       2.18 mW of it)
    * - VSS
      - both rails' return
-     - 37.12 mW
-     - 30.9 mA
+     - 33.27 mW
+     - 27.7 mA
      - the sum of VDD and VDD_TRK
+
+These are release 1.5's figures, 13% below release 1.4's 38.36 mW (record
+``power`` in ``runs/``).
 
 The static drop of each rail at this workload and at 1.25 times it is
 recorded in ``runs/`` (record ``ir``).
@@ -401,7 +400,7 @@ For the other modes ``make power-modes`` simulates the final netlists and
 sums each cell's power by rail at the typical corner. In ``trk_off`` the
 partitions are off, so VDD_TRK draws nothing, while the samples, estimates
 and the transmit bus keep running as in the workload. The figures below are
-from release 1.4's layout (record ``power_modes`` in ``runs/``).
+from release 1.5's layout (record ``power_modes`` in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -410,22 +409,26 @@ from release 1.4's layout (record ``power_modes`` in ``runs/``).
      - VDD (mW)
      - VDD_TRK (mW)
      - Scaled to sign-off's timer, total (mW)
+   * - ``func``, the workload
+     - 16.84 (sign-off)
+     - 16.43 (sign-off)
+     - 33.27 (sign-off)
    * - ``trk_off``, workload traffic
-     - 15.60
+     - 14.93
      - 0
-     - 17.7
+     - 16.8
    * - ``trk_off``, no traffic
-     - 6.85
+     - 5.88
      - 0
-     - 8.1
+     - 6.9
    * - ``shift``, both clocks at 40 ns, random scan data
-     - 12.11
-     - 27.71
-     - 47.0
+     - 12.50
+     - 27.23
+     - 46.9
 
-The same method gives 34.54 mW for the ``func`` workload, 10% below
-sign-off's 38.36 mW for the same layout, because its timer gives the flops'
-internal power at 65% of sign-off's (7.17 against 10.99 mW). The last column
+The same method gives 30.28 mW for the ``func`` workload, 9% below
+sign-off's 33.27 mW for the same layout, because its timer gives the flops'
+internal power at 65% of sign-off's (5.65 against 8.64 mW). The last column
 scales that part of each mode by 1.53, and it is the figure to budget with.
 Note that ``shift`` draws more than ``func``, so size the tester's supply
 for it.
@@ -547,8 +550,8 @@ again.
 Weights are held in every power state. Estimates that arrive while the
 partitions are not up are dropped and counted in ``HDR_DROP_OFF``.
 
-From release 1.5 each partition's rows hold the kit's decap cells, 1.08 nF
-a partition and 4.32 nF on VDD_TRK in all (record ``decap`` in ``runs/``).
+From release 1.5 each partition's rows hold the kit's decap cells, 1.09 nF
+a partition and 4.35 nF on VDD_TRK in all (record ``decap`` in ``runs/``).
 The switch charges them with the rail at every power-up, 5.2 nC at 1.2 V,
 so size its ramp for that charge beside the partitions' own current. The
 block's inrush current was not analysed.

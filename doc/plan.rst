@@ -435,8 +435,9 @@ late repair bring the die to at most 1,000,000 um^2,
 which is the partition's outline goal in its limits. Since release 1.3 the
 core holds the spare cells too, and keeps 232 rows: the die's height of
 892.08 um lines up the top's TopMetal2 lanes over both rows of partitions
-(section Block outline), so the width takes the area. The built die is
-1,091.52 x 892.08 um (973,723 um^2, 1.22:1), with the core at 52.9%.
+(section Block outline), so the width takes the area. The built die of
+release 1.5 is 1,091.04 x 892.08 um (973,295 um^2, 1.22:1), with the core at
+52.7%. Release 1.4's was 0.48 um wider, for 0.8% more cell area.
 
 The two SRAMs do not fit along one edge (784 + 417 um against 1,100 um less
 the halos). In the master, ``u_part0``, the 512x64 lies along the outer north
@@ -483,11 +484,11 @@ and their vias, are opened 5 um either side of it, so that the chip reaches
 the pin without crossing another rail's metal. Each rail enters where its
 current is drawn and returned:
 
-- VDD at the quarter points of the spine (x = 1,610.88 and 2,589.12 um),
+- VDD at the quarter points of the spine (x = 1,610.64 and 2,589.36 um),
   whose always-on logic draws it;
-- VDD_TRK over the middle of each partition (x = 576.00 and 3,624.00 um);
+- VDD_TRK over the middle of each partition (x = 575.76 and 3,624.24 um);
 - VSS, which returns both, at the partitions' inner edges, between the two
-  (x = 1,121.76 and 3,078.24 um).
+  (x = 1,121.28 and 3,078.72 um).
 
 A tap's width is sized for a quarter of its rail's current at 1.25 times the
 workload's power, at no more than 0.5 mA/um, a thirty-second of the kit's DC
