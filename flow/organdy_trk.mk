@@ -95,7 +95,7 @@ report-scan-enable: $(PART_FINAL_DEF) $(TOP_FINAL_DEF)
 # maps, and the current through each of the top's supply taps, for the record
 ir-figures:
 	@python3 scripts/ir_figures.py $(PART)=$(PART_SIGNOFF) $(TOP)=$(TOP_SIGNOFF) --map-level $(TOP) \
-	  --die 4200x2100 --map-dir doc/images --block $(PART)=1091.52x892.08 --def $(TOP_FINAL_DEF)
+	  --die 4200x2100 --map-dir doc/images --block $(PART)=1091.04x892.08 --def $(TOP_FINAL_DEF)
 	@python3 scripts/tap_currents.py $(TOP_SIGNOFF)/ir $(TOP_FINAL_DEF) --lef $(TECH_LEF)
 
 # Power of the top's clk tree at sign-off's power corner, from its per-instance table and the
