@@ -80,6 +80,23 @@ def combinational_fanin(design, net, limit=2000):
     return registers
 
 
+def layer_registers(design, layer, depth=4):
+    """Registers with a reset within a few register stages of the first layer"""
+    found = []
+    seen = set()
+    for _ in range(depth):
+        following = []
+        for register in layer:
+            if register.name in seen:
+                continue
+            seen.add(register.name)
+            found.append(register)
+            cone = combinational_fanin(design, design.net(register, "D"))
+            following.extend(item for item in cone if FLOP_RESET_PIN in item.pins)
+        layer = following
+    return found
+
+
 def drop_reset(design, arguments):
     """Tie the reset of a register behind a port to inactive"""
     port_net = design.find((arguments.port, None))
@@ -87,10 +104,15 @@ def drop_reset(design, arguments):
     if not layer:
         raise SystemExit(f"no register with a reset drives {arguments.port}")
 
-    # Prefer the nearest register that holds its own value, so that the clock alone cannot clear it
+    # Take the register named, or else the nearest one that holds its own value
     chosen = None
+    if arguments.register:
+        chosen = next((register for register in layer_registers(design, layer) if register.name == arguments.register),
+                      None)
+        if chosen is None:
+            raise SystemExit(f"no register {arguments.register} with a reset drives {arguments.port}")
     seen = set()
-    for _ in range(4):
+    for _ in range(0 if chosen is not None else 4):
         following = []
         for register in layer:
             if register.name in seen:
@@ -187,6 +209,7 @@ def main():
     parser.add_argument("--part", help="the partition's netlist, for its port directions")
     parser.add_argument("--partition", default="u_part0")
     parser.add_argument("--port", default="acc_valid")
+    parser.add_argument("--register", help="drop-reset: the register whose reset is removed")
     parser.add_argument("--bit", type=int, default=0)
     parser.add_argument("--index", type=int, default=0, help="which scan register, in name order")
     parser.add_argument("--cap", type=float, default=2.0, help="pF added to a clock net")

@@ -306,9 +306,12 @@ $(BAD_DIR)/clamp_bypassed.v: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tests/ba
 	@mkdir -p $(@D)
 	@python3 tests/bad_netlist.py bypass-clamp $(CHECK_TOP_NETLIST) $@ --part $(CHECK_PART_NETLIST)
 
+# The sequencer's state bit 0 holds its value through reset. With the clock gates of release 1.5, the register
+# that the generator took by itself, state bit 1, is cleared by the clock during reset, which the check allows.
 $(BAD_DIR)/reset_removed.v: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tests/bad_netlist.py
 	@mkdir -p $(@D)
-	@python3 tests/bad_netlist.py drop-reset $(CHECK_TOP_NETLIST) $@ --part $(CHECK_PART_NETLIST) --port trk_pwr_req
+	@python3 tests/bad_netlist.py drop-reset $(CHECK_TOP_NETLIST) $@ --part $(CHECK_PART_NETLIST) --port trk_pwr_req \
+	  --register 'u_pwrseq.state_q[0]$$_DFF_PN1_'
 
 $(BAD_DIR)/chain_broken.v: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tests/bad_netlist.py
 	@mkdir -p $(@D)
