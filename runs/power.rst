@@ -187,18 +187,18 @@ Largest consumers that the function does not need
        slack (``repair_timing -recover_power``) was tried on the top's
        global routes and gave 0.08 mW for 0.17 ns of setup, so it was
        dropped
-   * - the SRAMs' read strobe high while idle (0.74 of the cycles)
-     - 0.030 a partition
+   * - the SRAMs' read strobe high while idle (0.74 and 1.00 of the cycles)
+     - 0.065 a partition (0.030 in the 512x64, 0.035 in the 256x32)
      - a read strobe only with the enable; not made (design review DR-18:
        the power figure weights the SRAM's clock energy by its pins'
-       probabilities taken as independent, so that change lowered the
-       512x64's figure from 2.518 to 0.894 mW, far more than the 0.030 mW
-       that it saves)
+       probabilities taken as independent, so in a dev layout that change
+       lowered the two SRAMs' figure from 2.178 to 0.894 mW a partition,
+       far more than the 0.065 mW that it saves)
 
 The partition's clock network apart from its registers (0.872 mW) and the
 top's (4.134 mW) follow the registers that they clock; the top's trunk and
 branches are balanced by hand to the partitions' latency (record
-``clock_trunk``), and no tree buffer was found larger than its load needs.
+``clock_trunk``). The tree buffers' sizes were not examined for power.
 
 Recovery
 --------
