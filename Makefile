@@ -15,6 +15,14 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SDC_DIR ?= /opt/signoff
 export PDK_ROOT THREADS SIGNOFF_SDC_DIR
 
+# Speed grades, whose figures stand in constraints/grades.tcl: the layout
+# closes at the faster one, and sign-off judges it at both
+GRADES := base g128
+FLOW_GRADE := g128
+TRK_GRADE := $(FLOW_GRADE)
+export TRK_GRADE
+grade_figure = $(shell printf 'source constraints/grades.tcl\nputs [dict get [::trk_grade::figures $(1)] $(2)]\n' | tclsh)
+
 # Kit views at the slow corner
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist

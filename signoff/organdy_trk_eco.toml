@@ -46,14 +46,17 @@ density = true
 [[mode]]
 name = "func"
 sdc = ["constraints/organdy_trk/func.sdc"]
+vars = { TRK_GRADE = "base" }
 
 [[mode]]
 name = "trk_off"
 sdc = ["constraints/organdy_trk/trk_off.sdc"]
+vars = { TRK_GRADE = "base" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/organdy_trk/shift.sdc"]
+vars = { TRK_GRADE = "base" }
 
 # Partitions and their SRAMs
 # The partition's run under the patched RTL and bench, which test it where it

@@ -22,10 +22,12 @@ density = true
 [[mode]]
 name = "func"
 sdc = ["constraints/trk_part/func.sdc"]
+vars = { TRK_GRADE = "base" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/trk_part/shift.sdc"]
+vars = { TRK_GRADE = "base" }
 
 # Sample buffer and history
 [[macro]]

@@ -2,9 +2,13 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade: the tester's clock is the same at every grade
+source [file join [file dirname [info script]] .. grades.tcl]
+set grade [::trk_grade::figures]
+
 # Clocks from the tester
-create_clock -name clk -period 40.0 [get_ports clk]
-create_clock -name pclk -period 40.0 [get_ports pclk]
+create_clock -name clk -period [dict get $grade tester] [get_ports clk]
+create_clock -name pclk -period [dict get $grade tester] [get_ports pclk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -31,17 +35,17 @@ set pclk_outside [at_mean_arrival pclk]
 # Ports of the APB slave and its chain, at half the period
 set pclk_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[2]}]
 set pclk_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[2]}]
-set_input_delay {*}$pclk_outside -max 20.0 $pclk_inputs
+set_input_delay {*}$pclk_outside -max [dict get $grade tester_half] $pclk_inputs
 set_input_delay {*}$pclk_outside -min 0.0 $pclk_inputs
-set_output_delay {*}$pclk_outside -max 20.0 $pclk_outputs
+set_output_delay {*}$pclk_outside -max [dict get $grade tester_half] $pclk_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $pclk_outputs
 
 # Every other port on clk, at half the period
 set clk_inputs [delete_from_list [all_inputs -no_clocks] $pclk_inputs]
 set clk_outputs [delete_from_list [all_outputs] $pclk_outputs]
-set_input_delay {*}$clk_outside -max 20.0 $clk_inputs
+set_input_delay {*}$clk_outside -max [dict get $grade tester_half] $clk_inputs
 set_input_delay {*}$clk_outside -min 0.0 $clk_inputs
-set_output_delay {*}$clk_outside -max 20.0 $clk_outputs
+set_output_delay {*}$clk_outside -max [dict get $grade tester_half] $clk_outputs
 set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
 
 # Reset masks

@@ -2,8 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade: the tester's clock is the same at every grade
+source [file join [file dirname [info script]] .. grades.tcl]
+set grade [::trk_grade::figures]
+
 # Clock
-create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name clk -period [dict get $grade tester] [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -26,7 +30,7 @@ set_load 0.015 [all_outputs]
 # Every port at half the tester period
 set outside [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay {*}$outside -max 20.0 $inputs
+set_input_delay {*}$outside -max [dict get $grade tester_half] $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max 20.0 [all_outputs]
+set_output_delay {*}$outside -max [dict get $grade tester_half] [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
