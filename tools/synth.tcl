@@ -39,7 +39,9 @@ foreach box $env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$boxes {*}$env(SYNTH_FILES)
 
 # Read the constraints of the main mode
-read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
+# The level's SDC sources the speed grades from the folder above its own.
+read_sdc -read_dir $env(SIGNOFF_SDC_DIR) -read_dir [file dirname [file dirname [file normalize $env(SYNTH_SDC)]]] \
+  $env(SYNTH_SDC)
 
 # Count cells by module
 if {$by_module} {

@@ -8,6 +8,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN := $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_LINT := $(SYNTH) lint --rules chip --portable --threads $(THREADS)
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+# A constraint that synthesis could not run is only a warning in its log, so it fails the step here
+SYNTH_SDC_CHECK = ! grep -E '\[SDC-002\]' $(1)
 
 # Mapping of an ECO patch onto the spare cells' kinds
 ECO_MAP_SCRIPT := tools/eco_map.tcl
