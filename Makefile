@@ -23,6 +23,25 @@ TRK_GRADE := $(FLOW_GRADE)
 export TRK_GRADE
 grade_figure = $(shell printf 'source constraints/grades.tcl\nputs [dict get [::trk_grade::figures $(1)] $(2)]\n' | tclsh)
 
+# Sign-off flags by grade: a grade left open runs without --release
+SIGNOFF_FLAGS_base ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_g128 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_TOP_THREADS ?= 7
+
+# Run one level's configurations of every grade side by side, each to its own folder and log: level, threads
+# The base grade's configuration has the level's name, another grade's adds _GRADE.
+grade_config = $(1)$(if $(filter base,$(2)),,_$(2))
+define signoff_grades
+mkdir -p $(BUILD)/signoff; status=0; \
+$(foreach grade,$(GRADES),$(SIGNOFF) run signoff/$(call grade_config,$(1),$(grade)).toml -j $(2) $(SIGNOFF_FLAGS_$(grade)) \
+  --out $(BUILD)/signoff/$(call grade_config,$(1),$(grade)) >$(BUILD)/signoff/$(call grade_config,$(1),$(grade)).log 2>&1 &) \
+for grade in $(GRADES); do wait -n || status=1; done; \
+for config in $(foreach grade,$(GRADES),$(call grade_config,$(1),$(grade))); do \
+  echo "=== sign-off $$config"; cat $(BUILD)/signoff/$$config.log; \
+done; \
+exit $$status
+endef
+
 # Kit views at the slow corner
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -62,7 +81,8 @@ all: synth-part synth-top cells
 # Synthesis of one level: name, sources, black boxes
 define synth_level
 $(SYNTH_DIR)/$(1)/inputs.sha256: FORCE
-	@scripts/stamp $$@ --text "$$(TOOL_VERSIONS) $(3) $(LIBERTY) $(LEF)" $(2) $$(wildcard constraints/$(1)/*.sdc) \
+	@scripts/stamp $$@ --text "$$(TOOL_VERSIONS) $(FLOW_GRADE) $(3) $(LIBERTY) $(LEF)" $(2) $$(wildcard constraints/$(1)/*.sdc) \
+	  constraints/grades.tcl \
 	  $(SYNTH_SCRIPT) tools/tools.mk
 
 $(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
@@ -71,6 +91,7 @@ $(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	@SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=constraints/$(1)/func.sdc SYNTH_BLACKBOXES="$(3)" \
 	  SYNTH_OUT=$$(@D) SYNTH_LIBERTY="$(LIBERTY)" SYNTH_LEF="$(LEF)" \
 	  $(SYNTH_RUN) >$$(@D)/synth.log 2>&1 || { tail -n 30 $$(@D)/synth.log; exit 1; }
+	@$(call SYNTH_SDC_CHECK,$$(@D)/synth.log) || { echo "synthesis: $(1)'s constraints were not all read"; rm -f $$@; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $$(@D)/results.txt
 
 $(SYNTH_DIR)/$(1)/by_module/by_module.v: $(SYNTH_DIR)/$(1)/inputs.sha256
@@ -79,6 +100,7 @@ $(SYNTH_DIR)/$(1)/by_module/by_module.v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	@SYNTH_BY_MODULE=1 SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=constraints/$(1)/func.sdc \
 	  SYNTH_BLACKBOXES="$(3)" SYNTH_OUT=$$(@D) SYNTH_LIBERTY="$(LIBERTY)" SYNTH_LEF="$(LEF)" \
 	  $(SYNTH_RUN) >$$(@D)/synth.log 2>&1 || { tail -n 30 $$(@D)/synth.log; exit 1; }
+	@$(call SYNTH_SDC_CHECK,$$(@D)/synth.log) || { echo "synthesis: $(1)'s constraints were not all read"; rm -f $$@; exit 1; }
 endef
 
 $(eval $(call synth_level,$(PART),$(PART_FILES),))
@@ -133,7 +155,8 @@ bench:
 # Placement of one level: name, netlist, views of the level below
 define place_level
 $(PNR_DIR)/$(1)/inputs.sha256: FORCE $(2) $(3)
-	@scripts/stamp $$@ --text "$$(TOOL_VERSIONS) $(LIBERTY) $(LEF)" $(2) $$(wildcard constraints/$(1)/*.sdc) \
+	@scripts/stamp $$@ --text "$$(TOOL_VERSIONS) $(FLOW_GRADE) $(LIBERTY) $(LEF)" $(2) $$(wildcard constraints/$(1)/*.sdc) \
+	  constraints/grades.tcl \
 	  $$(wildcard flow/*.tcl flow/$(1)/*.tcl) $(3)
 
 $(PNR_DIR)/$(1)/place.done: $(PNR_DIR)/$(1)/inputs.sha256 $(2)

@@ -84,12 +84,27 @@ $(ECO_GDS): $(ECO_PNR)/streamed.gds flow/fill.py
 gds-eco: $(ECO_GDS)
 
 # Whole sign-off of the partition under the patched RTL and bench, whose run the changed top's
-# levels check reads, then of the changed top, both from the patched copy
+# levels check reads, then of the changed top, both from the patched copy and at both grades side
+# by side
 signoff-eco-part: $(ECO_TREE)/patched $(PART_FINAL_DEF) $(PART_GDS)
-	cd $(ECO_TREE) && $(SIGNOFF) run signoff/$(PART).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(PART)_eco
+	@cd $(ECO_TREE) && status=0; \
+	$(SIGNOFF) run signoff/$(PART).toml -j 4 $(SIGNOFF_FLAGS_base) --out build/signoff/$(PART)_eco \
+	  >build/signoff/$(PART)_eco.log 2>&1 & \
+	$(SIGNOFF) run signoff/$(PART)_g128.toml -j 4 $(SIGNOFF_FLAGS_g128) --out build/signoff/$(PART)_eco_g128 \
+	  >build/signoff/$(PART)_eco_g128.log 2>&1 & \
+	wait -n || status=1; wait -n || status=1; \
+	cat build/signoff/$(PART)_eco.log build/signoff/$(PART)_eco_g128.log; \
+	exit $$status
 
 signoff-eco: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_SYNTH)
-	cd $(ECO_TREE) && $(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco
+	@cd $(ECO_TREE) && status=0; \
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS_base) --out build/signoff/$(TOP)_eco \
+	  >build/signoff/$(TOP)_eco.log 2>&1 & \
+	$(SIGNOFF) run signoff/$(TOP)_eco_g128.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS_g128) \
+	  --out build/signoff/$(TOP)_eco_g128 >build/signoff/$(TOP)_eco_g128.log 2>&1 & \
+	wait -n || status=1; wait -n || status=1; \
+	cat build/signoff/$(TOP)_eco.log build/signoff/$(TOP)_eco_g128.log; \
+	exit $$status
 
 # The own checks of the changed top, run in the patched copy on its netlist
 ECO_CHECKS := check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-spares

@@ -6,7 +6,7 @@ TOP_STREAM := $(TOP_PNR)/streamed.gds
 TOP_GDS := $(TOP_PNR)/final.gds
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
 TOP_ROUTE_SCRIPTS := flow/settings.tcl flow/scan_enable.tcl $(addprefix flow/$(TOP)/,run_route.tcl trunk.tcl cts.tcl route.tcl clock_eco.tcl eco.tcl finish.tcl) \
-  $(addprefix constraints/$(TOP)/,func.sdc flow.sdc apb_crossing.sdc)
+  $(addprefix constraints/$(TOP)/,func.sdc flow.sdc apb_crossing.sdc) constraints/grades.tcl
 TOP_PICTURE := doc/images/$(TOP)_routed.png
 PART_FINAL_DIR := $(PNR_DIR)/$(PART)
 PART_FINAL_GDS := $(PART_FINAL_DIR)/final.gds
@@ -16,7 +16,7 @@ PYTHON_EXE ?= python3
 
 # Clock trees, routing and finish, on six threads
 $(TOP_PNR)/route_inputs.sha256: FORCE $(PART_VIEWS_DONE)
-	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(LIBERTY) $(LEF)" $(TOP_ROUTE_SCRIPTS) \
+	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(FLOW_GRADE) $(LIBERTY) $(LEF)" $(TOP_ROUTE_SCRIPTS) \
 	  $(foreach corner,slow typ fast,$(PART_FINAL_DIR)/$(PART)_$(corner).lib)
 
 $(TOP_FINAL_DEF): THREADS = 6
@@ -50,9 +50,10 @@ $(TOP_GDS): $(TOP_STREAM) flow/fill.py
 
 gds-top: $(TOP_GDS)
 
-# Whole sign-off, and a quick run of the checks that need no GDS and no partition run
+# Whole sign-off at both grades side by side, and a quick run of the checks that need no GDS and
+# no partition run
 signoff-top: $(TOP_FINAL_DEF) $(TOP_GDS)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF)
+	@$(call signoff_grades,$(TOP),$(SIGNOFF_TOP_THREADS))
 
 signoff-top-quick: $(TOP_FINAL_DEF)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks,routing,placement,grid,ir \

@@ -15,7 +15,8 @@ PYTHON_EXE ?= python3
 
 # Clock tree, routing and finish, on six threads
 $(PART_PNR)/route_inputs.sha256: FORCE
-	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(LIBERTY) $(LEF)" constraints/$(PART)/func.sdc $(PART_ROUTE_SCRIPTS)
+	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(FLOW_GRADE) $(LIBERTY) $(LEF)" constraints/$(PART)/func.sdc \
+	  constraints/grades.tcl $(PART_ROUTE_SCRIPTS)
 
 $(PART_FINAL_DEF): THREADS = 6
 $(PART_FINAL_DEF): $(PART_PNR)/route_inputs.sha256 $(PART_PNR)/place.done
@@ -47,7 +48,8 @@ $(PART_GDS): $(PART_STREAM) flow/fill.py flow/settings.tcl
 gds-part: $(PART_GDS)
 
 # Abstract and one timing view a corner, each in a session of its own
-$(PART_PNR)/view_%.done: $(PART_FINAL_DEF) flow/$(PART)/views.tcl flow/settings.tcl constraints/$(PART)/func.sdc
+$(PART_PNR)/view_%.done: $(PART_FINAL_DEF) flow/$(PART)/views.tcl flow/settings.tcl constraints/$(PART)/func.sdc \
+  constraints/grades.tcl
 	@echo "views: $(PART) $*"
 	@OUT=$(PART_PNR) CORNER=$* SDC=constraints/$(PART)/func.sdc $(PNR_RUN) -log $(PART_PNR)/views_$*.log \
 	  flow/$(PART)/views.tcl >/dev/null || { tail -n 30 $(PART_PNR)/views_$*.log; exit 1; }
@@ -62,9 +64,9 @@ views-part: $(PART_VIEWS_DONE)
 $(PART_VIEWS): $(PART_VIEWS_DONE)
 	@test -s $@ || { echo "views: no $@"; exit 1; }
 
-# Whole sign-off, and a quick look at slack and limits between layouts
+# Whole sign-off at both grades side by side, and a quick look at slack and limits between layouts
 signoff-part: $(PART_FINAL_DEF) $(PART_GDS)
-	$(SIGNOFF) run signoff/$(PART).toml -j 4 $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF)
+	@$(call signoff_grades,$(PART),4)
 
 signoff-part-quick: $(PART_FINAL_DEF)
 	$(SIGNOFF) run signoff/$(PART).toml -j 4 --only slack,electrical --out $(PART_SIGNOFF)_quick

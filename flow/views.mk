@@ -120,7 +120,9 @@ $(VIEWS_TOP_DIR)/$(TOP).lef: $(VIEWS_TOP_DIR)/layout.done
 $(VIEWS_TOP_DIR)/model_sdc/func.sdc: $(VIEWS_TOP_DIR)/inputs.sha256
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@for sdc in constraints/$(TOP)/*.sdc; do \
-	  sed '/^[[:space:]]*set_driving_cell/d' $$sdc >$(@D)/$$(basename $$sdc); \
+	  sed -e '/^[[:space:]]*set_driving_cell/d' \
+	    -e 's|\[file dirname \[info script\]\] \.\. grades\.tcl|$(abspath constraints) grades.tcl|' \
+	    $$sdc >$(@D)/$$(basename $$sdc); \
 	done
 
 # Write the top's timing model one corner a session, with the partition's view of that corner

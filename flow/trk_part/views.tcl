@@ -15,12 +15,14 @@ foreach lib [corner_libs $corner] {
 
 # Copy the constraints without their input drivers
 # write_timing_model would count the driving cell into every arc from the clock port.
+# The copy sources the speed grades from the constraints' own folder.
 set handle [open $::env(SDC)]
 set lines [lsearch -all -inline -not -regexp [split [read $handle] "\n"] {^\s*set_driving_cell}]
 close $handle
+set sdc_dir [file dirname [file normalize $::env(SDC)]]
 set views_sdc $out/views_$suffix.sdc
 set handle [open $views_sdc w]
-puts $handle [join $lines "\n"]
+puts $handle [string map [list {[file dirname [info script]]} "{$sdc_dir}"] [join $lines "\n"]]
 close $handle
 
 # Time the extracted layout with the built tree
