@@ -36,6 +36,15 @@ function_lane() {
   fi
 }
 
+# Run the bench of both levels at the 128 MHz grade
+grade_lane() {
+  local level
+  for level in trk_part organdy_trk; do
+    step g128 "bench ${level}_g128" signoff run "signoff/${level}_g128.toml" -j 4 --only design,bench \
+      --out "build/ci/${level}_g128.bench"
+  done
+}
+
 # Lint, lay out the partition through placement and prove it, prove the top's netlist, and hold
 # both levels' constraints to their limits
 # Each step runs even after a failure, and make stops those whose inputs are missing.
@@ -59,6 +68,8 @@ eco_lane() {
       -j 4 --only design,bench,coverage --out build/ci/organdy_trk_eco.function"; then
       step eco "mutants organdy_trk after the ECO" bash -c "cd '$tree' && signoff run signoff/organdy_trk.toml \
         -j 4 --only mutants --out build/ci/organdy_trk_eco.mutants"
+      step eco "bench organdy_trk_g128 after the ECO" bash -c "cd '$tree' && signoff run \
+        signoff/organdy_trk_g128.toml -j 4 --only design,bench --out build/ci/organdy_trk_eco_g128.bench"
     else
       echo "failed mutants organdy_trk after the ECO (not run, the bench failed)" >>"$log_dir/eco.tally"
     fi
@@ -69,9 +80,10 @@ eco_lane() {
 
 # Run the lanes side by side, four threads each
 # The ECO's lane runs only when eco/ holds a change.
-lanes=(trk_part organdy_trk layout)
+lanes=(trk_part organdy_trk g128 layout)
 function_lane trk_part >"$log_dir/trk_part.log" 2>&1 &
 function_lane organdy_trk >"$log_dir/organdy_trk.log" 2>&1 &
+grade_lane >"$log_dir/g128.log" 2>&1 &
 layout_lane >"$log_dir/layout.log" 2>&1 &
 if compgen -G "eco/*.patch" >/dev/null; then
   lanes+=(eco)
