@@ -2,7 +2,16 @@
 
 include tools/sim.mk
 
-OWN_DIR ?= $(BUILD)/own
+# Speed grade of the checks that read the clock, each grade's results and sign-off runs apart
+GRADE ?= base
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) names no speed grade, one of $(GRADES))
+endif
+GRADE_SUFFIX := $(if $(filter base,$(GRADE)),,_$(GRADE))
+CHECK_PERIOD_NS = $(call grade_figure,$(GRADE),period)
+OWN_DIR ?= $(BUILD)/own$(GRADE_SUFFIX)
+SIGNOFF_TOP_RUN ?= $(BUILD)/signoff/$(TOP)$(GRADE_SUFFIX)
+SIGNOFF_PART_RUN ?= $(BUILD)/signoff/$(PART)$(GRADE_SUFFIX)
 PLACED_DIR := $(BUILD)/own/placed
 STA ?= sta
 OPENROAD ?= openroad -no_init -no_splash -exit
@@ -21,6 +30,7 @@ CHECK_TOP_CHAINS ?= $(TOP_LAYOUT)/scan_chains.txt
 CHECK_PART_CHAINS ?= $(PART_LAYOUT)/scan_chains.txt
 CHECK_PART_LEF ?= $(PART_LAYOUT)/$(PART).lef
 CHECK_PART_LIB_SLOW ?= $(PART_LAYOUT)/$(PART)_slow.lib
+CHECK_PART_LIB_TYPICAL ?= $(PART_LAYOUT)/$(PART)_typ.lib
 CHECK_PART_LIB_FAST ?= $(PART_LAYOUT)/$(PART)_fast.lib
 CHECK_SDC_DIR ?= constraints/$(TOP)
 CHECK_MODES ?= func trk_off shift
@@ -29,22 +39,27 @@ CHECK_SKEW_LIMIT_NS ?= 0.5
 POWER_CASE ?= tests/cases/power.case
 
 # Parasitics by corner: sign-off's extraction of each corner once the level is routed and signed
-# off, else the layout's own at both corners. Parasitics given on the command line stand at both.
+# off, else the layout's own at every corner. Parasitics given on the command line stand at all.
+# A grade without its own sign-off run takes the base grade's extraction, since both grades share
+# one layout.
+CORNERS := slow typical fast
 SIGNOFF_SPEF_slow := slow_1p08V_125C
+SIGNOFF_SPEF_typical := typ_1p20V_25C
 SIGNOFF_SPEF_fast := fast_1p32V_m40C
 check_spef = $(if $(filter command line,$(origin $(1))),$($(1)),$(or $(and $(wildcard $(PNR_DIR)/$(2)/final.v),\
-  $(wildcard $(BUILD)/signoff/$(2)/parasitics/$(SIGNOFF_SPEF_$(3)).spef)),$($(1))))
-CHECK_TOP_SPEF_slow ?= $(call check_spef,CHECK_TOP_SPEF,$(TOP),slow)
-CHECK_TOP_SPEF_fast ?= $(call check_spef,CHECK_TOP_SPEF,$(TOP),fast)
-CHECK_PART_SPEF_slow ?= $(call check_spef,CHECK_PART_SPEF,$(PART),slow)
-CHECK_PART_SPEF_fast ?= $(call check_spef,CHECK_PART_SPEF,$(PART),fast)
+  $(firstword $(wildcard $(3)/parasitics/$(SIGNOFF_SPEF_$(4)).spef \
+  $(BUILD)/signoff/$(2)/parasitics/$(SIGNOFF_SPEF_$(4)).spef))),$($(1))))
+$(foreach corner,$(CORNERS),\
+  $(eval CHECK_TOP_SPEF_$(corner) ?= $$(call check_spef,CHECK_TOP_SPEF,$(TOP),$(SIGNOFF_TOP_RUN),$(corner)))\
+  $(eval CHECK_PART_SPEF_$(corner) ?= $$(call check_spef,CHECK_PART_SPEF,$(PART),$(SIGNOFF_PART_RUN),$(corner))))
 
 # Both levels' parasitics in one file a corner, for the flat runs
-FLAT_SPEF_slow := $(OWN_DIR)/merged/flat_slow.spef
-FLAT_SPEF_fast := $(if $(and $(filter $(CHECK_TOP_SPEF_slow),$(CHECK_TOP_SPEF_fast)),\
-  $(filter $(CHECK_PART_SPEF_slow),$(CHECK_PART_SPEF_fast))),$(FLAT_SPEF_slow),$(OWN_DIR)/merged/flat_fast.spef)
-FLAT_SPEFS := $(sort $(FLAT_SPEF_slow) $(FLAT_SPEF_fast))
-SPEF_INPUTS := $(sort $(CHECK_TOP_SPEF_slow) $(CHECK_TOP_SPEF_fast) $(CHECK_PART_SPEF_slow) $(CHECK_PART_SPEF_fast))
+# A corner with the slow corner's files shares its merged file.
+flat_spef = $(if $(and $(filter $(CHECK_TOP_SPEF_slow),$(CHECK_TOP_SPEF_$(1))),\
+  $(filter $(CHECK_PART_SPEF_slow),$(CHECK_PART_SPEF_$(1)))),$(OWN_DIR)/merged/flat_slow.spef,$(OWN_DIR)/merged/flat_$(1).spef)
+$(foreach corner,$(CORNERS),$(eval FLAT_SPEF_$(corner) := $$(call flat_spef,$(corner))))
+FLAT_SPEFS := $(sort $(foreach corner,$(CORNERS),$(FLAT_SPEF_$(corner))))
+SPEF_INPUTS := $(sort $(foreach corner,$(CORNERS),$(CHECK_TOP_SPEF_$(corner)) $(CHECK_PART_SPEF_$(corner))))
 
 # Parasitics estimated from placement stand before routing, with ideal clocks
 CHECK_ESTIMATED := $(if $(filter $(PLACED_DIR)/%,$(CHECK_TOP_SPEF) $(CHECK_PART_SPEF)),1,0)
@@ -55,7 +70,7 @@ define own_inputs
 @$(if $(filter $(PLACED_DIR)/%,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)),echo "$(1): note: the placed netlist stands in for the final one",true)
 endef
 
-.PHONY: own-checks own-bad-inputs check-spares check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew \
+.PHONY: own-checks own-checks-grade own-bad-inputs check-spares check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew \
   power-report \
   $(foreach mode,$(CHECK_MODES),timing-flat-$(mode))
 
@@ -67,6 +82,20 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "--- $$target: FAILED"; }; \
 	done; \
 	if [ $$status = 0 ]; then echo "own checks PASS"; else echo "own checks FAIL"; fi; \
+	exit $$status
+
+# The checks that read the clock, again at the faster grade
+# The power benches join the list once they take the grade's period.
+GRADE_CHECKS ?= timing-flat check-skew
+CHECK_GRADE ?= g128
+own-checks-grade:
+	@status=0; \
+	for target in $(GRADE_CHECKS); do \
+	  echo "=== $$target at grade $(CHECK_GRADE)"; \
+	  $(MAKE) --no-print-directory $$target GRADE=$(CHECK_GRADE) || { status=1; echo "--- $$target: FAILED"; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "own checks at grade $(CHECK_GRADE) PASS"; \
+	else echo "own checks at grade $(CHECK_GRADE) FAIL"; fi; \
 	exit $$status
 
 # Placed netlists and estimated parasitics
@@ -121,9 +150,9 @@ POWER_RUNS ?= $(BUILD)/signoff
 power-report:
 	@mkdir -p $(OWN_DIR)/power
 	@status=0; \
-	for level in $(PART) $(TOP); do \
-	  python3 scripts/power_report.py $(POWER_RUNS)/$$level --part $(POWER_RUNS)/$(PART) --out $(OWN_DIR)/power \
-	    || status=1; \
+	for run in $(notdir $(SIGNOFF_PART_RUN) $(SIGNOFF_TOP_RUN)); do \
+	  python3 scripts/power_report.py $(POWER_RUNS)/$$run --part $(POWER_RUNS)/$(notdir $(SIGNOFF_PART_RUN)) \
+	    --out $(OWN_DIR)/power || status=1; \
 	done; \
 	exit $$status
 
@@ -163,17 +192,17 @@ sim-scan: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
 	  --top scan_shift_tb --bench tests/scan_shift_tb.sv --netlist $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) \
 	  --work $(OWN_DIR)/scan --pass-line "scan shift simulation PASS" $$(cat $(OWN_DIR)/scan/chains.plusargs)
 
-# Setup and hold across the hierarchy, every mode at the slow and fast corners
+# Setup and hold across the hierarchy, every mode at every corner
 define timing_mode
 timing-flat-$(1): $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(SPEF_INPUTS) $(FLAT_SPEFS)
 	$$(call own_inputs,flat timing $(1))
 	@mkdir -p $(OWN_DIR)/timing/$(1)
 	@status=0; \
-	  LEVEL=flat MODE=$(1) SDC=$(CHECK_SDC_DIR)/$(1).sdc TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_SPEF_SLOW=$(FLAT_SPEF_slow) FLAT_SPEF_FAST=$(FLAT_SPEF_fast) \
-	  SPEF_ESTIMATED=$(CHECK_ESTIMATED) CLOCK_TREE=$(CHECK_CLOCK_TREE) REPORT_DIR=$(OWN_DIR)/timing/$(1) \
+	  TRK_GRADE=$(GRADE) LEVEL=flat MODE=$(1) SDC=$(CHECK_SDC_DIR)/$(1).sdc TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_SPEF_SLOW=$(FLAT_SPEF_slow) FLAT_SPEF_TYPICAL=$(FLAT_SPEF_typical) \
+	  FLAT_SPEF_FAST=$(FLAT_SPEF_fast) SPEF_ESTIMATED=$(CHECK_ESTIMATED) CLOCK_TREE=$(CHECK_CLOCK_TREE) REPORT_DIR=$(OWN_DIR)/timing/$(1) \
 	  $(STA) -no_init -exit tests/flat_timing.tcl >$(OWN_DIR)/timing/$(1)/timing.log 2>&1 || status=$$$$?; \
-	  grep -E "^(flat timing|FAULT|Error)" $(OWN_DIR)/timing/$(1)/timing.log || true; \
+	  grep -E "^(flat timing|FAULT|Error)" $(OWN_DIR)/timing/$(1)/timing.log | sed "s/^/$(GRADE): /" || true; \
 	  grep -q "^flat timing $(1) PASS" $(OWN_DIR)/timing/$(1)/timing.log && [ $$$$status = 0 ]
 endef
 $(foreach mode,$(CHECK_MODES),$(eval $(call timing_mode,$(mode))))
@@ -187,14 +216,16 @@ timing-flat: $(SPEF_INPUTS) $(FLAT_SPEFS)
 	done; \
 	for mode in $(CHECK_MODES); do wait -n || status=1; done; \
 	for mode in $(CHECK_MODES); do cat $(OWN_DIR)/timing_$$mode.out; done; \
-	if [ $$status = 0 ]; then echo "flat timing PASS"; else echo "flat timing FAIL"; fi; \
+	if [ $$status = 0 ]; then echo "flat timing at grade $(GRADE) PASS"; else echo "flat timing at grade $(GRADE) FAIL"; fi; \
 	exit $$status
 
 # Outline, utilization, clock skew and insertion delay of each level and flat
-SKEW_RUN = LEVEL=$(1) MODE=func SDC=constraints/$(if $(filter $(PART),$(1)),$(PART),$(TOP))/func.sdc \
-  TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) TOP_SPEF_SLOW=$(CHECK_TOP_SPEF_slow) \
-  TOP_SPEF_FAST=$(CHECK_TOP_SPEF_fast) PART_SPEF_SLOW=$(CHECK_PART_SPEF_slow) PART_SPEF_FAST=$(CHECK_PART_SPEF_fast) \
-  FLAT_SPEF_SLOW=$(FLAT_SPEF_slow) FLAT_SPEF_FAST=$(FLAT_SPEF_fast) PART_LIB_SLOW=$(CHECK_PART_LIB_SLOW) PART_LIB_FAST=$(CHECK_PART_LIB_FAST) \
+corner_key = TOP_SPEF_$(call upper,$(1))=$(CHECK_TOP_SPEF_$(1)) PART_SPEF_$(call upper,$(1))=$(CHECK_PART_SPEF_$(1)) \
+  FLAT_SPEF_$(call upper,$(1))=$(FLAT_SPEF_$(1)) PART_LIB_$(call upper,$(1))=$(CHECK_PART_LIB_$(call upper,$(1)))
+upper = $(patsubst slow,SLOW,$(patsubst typical,TYPICAL,$(patsubst fast,FAST,$(1))))
+SKEW_RUN = TRK_GRADE=$(GRADE) LEVEL=$(1) MODE=func SDC=constraints/$(if $(filter $(PART),$(1)),$(PART),$(TOP))/func.sdc \
+  TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
+  $(foreach corner,$(CORNERS),$(call corner_key,$(corner))) \
   SPEF_ESTIMATED=$(CHECK_ESTIMATED) CLOCK_TREE=$(CHECK_CLOCK_TREE) JUDGE_SLACK=0 \
   SKEW_LIMIT_NS=$(if $(filter 1,$(CHECK_CLOCK_TREE)),$(CHECK_SKEW_LIMIT_NS)) REPORT_DIR=$(OWN_DIR)/skew/$(1) \
   $(STA) -no_init -exit tests/flat_timing.tcl >$(OWN_DIR)/skew/$(1).log 2>&1
@@ -216,7 +247,8 @@ check-skew: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(SPEF_INPUTS) $(FLAT_SPE
 	  { grep -E "clock .*(skew|latency|registers)|^FAULT|^Error|inputs missing" $(OWN_DIR)/skew/$$level.log || true; } \
 	    | sed "s/^/$$level: /"; \
 	done; \
-	if [ $$status = 0 ]; then echo "clock skew and layout figures PASS"; else echo "clock skew and layout figures FAIL"; fi; \
+	if [ $$status = 0 ]; then echo "clock skew and layout figures at grade $(GRADE) PASS"; \
+	else echo "clock skew and layout figures at grade $(GRADE) FAIL"; fi; \
 	exit $$status
 
 # Power by mode and rail at the typical corner, from activity simulated on the final netlists
@@ -226,8 +258,10 @@ POWER_THREADS ?= 3
 POWER_MODE_CASE ?= tests/cases/workload.case
 POWER_TOP_NETLIST ?= $(TOP_LAYOUT)/final.v
 POWER_PART_NETLIST ?= $(PART_LAYOUT)/final.v
-POWER_TOP_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef
-POWER_PART_SPEF ?= $(BUILD)/signoff/$(PART)/parasitics/typ_1p20V_25C.spef
+POWER_TOP_SPEF ?= $(firstword $(wildcard $(SIGNOFF_TOP_RUN)/parasitics/typ_1p20V_25C.spef) \
+  $(BUILD)/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef)
+POWER_PART_SPEF ?= $(firstword $(wildcard $(SIGNOFF_PART_RUN)/parasitics/typ_1p20V_25C.spef) \
+  $(BUILD)/signoff/$(PART)/parasitics/typ_1p20V_25C.spef)
 POWER_SCOPE := power_mode_tb/dut
 POWER_BENCH := tb/organdy_trk_tb_pkg.sv tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
   tests/power_mode_tb.sv
@@ -263,7 +297,7 @@ power-modes-all:
 	done; \
 	echo "=== power by mode and rail"; \
 	python3 tests/power_table.py --dir $(POWER_DIR) --modes $(POWER_MODES) \
-	  --signoff-top $(BUILD)/signoff/$(TOP)/report.json --signoff-part $(BUILD)/signoff/$(PART)/report.json \
+	  --signoff-top $(SIGNOFF_TOP_RUN)/report.json --signoff-part $(SIGNOFF_PART_RUN)/report.json \
 	  || status=1; \
 	exit $$status
 
@@ -287,7 +321,7 @@ power-mode-$(1):
 	@python3 tests/saif_pins.py $(POWER_DIR)/$(1)/nets.saif --top $(POWER_TOP_NETLIST) --part $(POWER_PART_NETLIST) \
 	  --scope $(POWER_SCOPE) -o $(POWER_DIR)/$(1)/pins.saif
 	@status=0; \
-	MODE=$(1) REPORT_DIR=$(POWER_DIR)/$(1) TOP_NETLIST=$(POWER_TOP_NETLIST) PART_NETLIST=$(POWER_PART_NETLIST) \
+	TRK_GRADE=$(GRADE) MODE=$(1) REPORT_DIR=$(POWER_DIR)/$(1) TOP_NETLIST=$(POWER_TOP_NETLIST) PART_NETLIST=$(POWER_PART_NETLIST) \
 	  TOP_SPEF=$(POWER_TOP_SPEF) PART_SPEF=$(POWER_PART_SPEF) SDC=$(POWER_SDC_$(1)) \
 	  ACTIVITY=$(POWER_DIR)/$(1)/pins.saif SCOPE=$(POWER_SCOPE) \
 	  $(PNR_RUN) -log $(POWER_DIR)/$(1)/power.log tests/mode_power.tcl >/dev/null 2>&1 || status=$$$$?; \
@@ -322,11 +356,25 @@ $(BAD_DIR)/clock_gated.v: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tests/bad_n
 	@mkdir -p $(@D)
 	@python3 tests/bad_netlist.py gate-clock $(CHECK_TOP_NETLIST) $@ --part $(CHECK_PART_NETLIST)
 
-# Constraints with every clock period halved
-$(BAD_DIR)/half_period/func.sdc: $(wildcard $(CHECK_SDC_DIR)/*.sdc)
-	@mkdir -p $(@D)
+# Constraints with every clock period of every grade halved
+# The SDCs are copied beside a grades table of their own, which they source from one level up.
+HALF_PERIOD_DIR := $(BAD_DIR)/half_period/$(notdir $(CHECK_SDC_DIR))
+$(HALF_PERIOD_DIR)/func.sdc: $(wildcard $(CHECK_SDC_DIR)/*.sdc) $(CHECK_SDC_DIR)/../grades.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp $(CHECK_SDC_DIR)/*.sdc $(@D)/
-	@sed -i -E 's/-period ([0-9.]+)/-period [expr {\1 \/ 2.0}]/' $(@D)/*.sdc
+	@cp $(CHECK_SDC_DIR)/../grades.tcl $(@D)/../grades.tcl
+	@printf '%s\n' '' '# Halve every clock period' 'foreach grade [dict keys $$::trk_grade::given] {' \
+	  '  foreach clock {period pclk tester} {' \
+	  '    dict set ::trk_grade::given $$grade $$clock [expr {[dict get $$::trk_grade::given $$grade $$clock] / 2.0}]' \
+	  '  }' '}' >>$(@D)/../grades.tcl
+	@for grade in $(GRADES); do \
+	  for clock in period pclk tester; do \
+	    good=$$(printf 'source $(CHECK_SDC_DIR)/../grades.tcl\nputs [dict get [::trk_grade::figures %s] %s]\n' $$grade $$clock | tclsh); \
+	    bad=$$(printf 'source $(@D)/../grades.tcl\nputs [dict get [::trk_grade::figures %s] %s]\n' $$grade $$clock | tclsh); \
+	    awk -v good=$$good -v bad=$$bad 'BEGIN { exit !(bad > 0 && bad * 2 == good) }' \
+	      || { echo "$$grade $$clock not halved in $(@D)/../grades.tcl: $$good to $$bad"; exit 1; }; \
+	  done; \
+	done
 
 # Partition layout twice as wide, at the same core
 # The layout is read, never named as a prerequisite, so that no layout step is started from here.
@@ -349,11 +397,11 @@ $(BAD_DIR)/spares_removed.def: FORCE
 	@! grep -qE "^ *- spare_00_sdfrbpq_1_[0-9]+ " $@ || { echo "spare flops still in $@"; exit 1; }
 
 # Both levels' sign-off runs linked, the partition's power table cut short
-$(BAD_DIR)/power_runs/$(PART)/power/instances.tsv: FORCE
-	@test -s $(POWER_RUNS)/$(PART)/power/instances.tsv || { echo "no power table in $(POWER_RUNS)/$(PART)"; exit 1; }
+$(BAD_DIR)/power_runs/$(notdir $(SIGNOFF_PART_RUN))/power/instances.tsv: FORCE
+	@test -s $(SIGNOFF_PART_RUN)/power/instances.tsv || { echo "no power table in $(SIGNOFF_PART_RUN)"; exit 1; }
 	@rm -rf $(BAD_DIR)/power_runs && mkdir -p $(BAD_DIR)/power_runs
-	@cp -rs $(abspath $(POWER_RUNS)/$(PART)) $(abspath $(POWER_RUNS)/$(TOP)) $(BAD_DIR)/power_runs/
-	@rm $@ && head -n 20000 $(POWER_RUNS)/$(PART)/power/instances.tsv >$@
+	@cp -rs $(abspath $(SIGNOFF_PART_RUN)) $(abspath $(SIGNOFF_TOP_RUN)) $(BAD_DIR)/power_runs/
+	@rm $@ && head -n 20000 $(SIGNOFF_PART_RUN)/power/instances.tsv >$@
 
 # Views linked to the built ones, the top's abstract without its VDD pin
 $(BAD_DIR)/views/$(TOP)/$(TOP).lef: FORCE
@@ -371,9 +419,9 @@ $(BAD_DIR)/edge_fed.toml: FORCE
 	@grep -q '^sources.VDD = \[\["TopMetal2", 1.0, 1997.95\], ' $@ || { echo "no VDD sources in signoff/$(TOP).toml"; exit 1; }
 
 own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR)/chain_broken.v $(BAD_DIR)/clock_gated.v \
-  $(BAD_DIR)/half_period/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef \
+  $(HALF_PERIOD_DIR)/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef \
   $(BAD_DIR)/views/$(TOP)/$(TOP).lef $(BAD_DIR)/edge_fed.toml $(BAD_DIR)/spares_removed.def \
-  $(BAD_DIR)/power_runs/$(PART)/power/instances.tsv
+  $(BAD_DIR)/power_runs/$(notdir $(SIGNOFF_PART_RUN))/power/instances.tsv
 	@status=0; \
 	expect_failure() { \
 	  name=$$1; shift; \
@@ -390,7 +438,7 @@ own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR
 	  OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "scan shift, one link broken" sim-scan CHECK_TOP_NETLIST=$(BAD_DIR)/chain_broken.v \
 	  OWN_DIR=$(BAD_DIR)/run; \
-	expect_failure "flat timing, periods halved" timing-flat-func CHECK_SDC_DIR=$(BAD_DIR)/half_period \
+	expect_failure "flat timing, periods halved" timing-flat-func CHECK_SDC_DIR=$(HALF_PERIOD_DIR) \
 	  OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "layout figures, partition outline widened" check-skew CHECK_PART_DEF=$(BAD_DIR)/wide_part.def \
 	  OWN_DIR=$(BAD_DIR)/run; \

@@ -18,7 +18,7 @@ set judge_slack [setting JUDGE_SLACK 1]
 set skew_limit [setting SKEW_LIMIT_NS]
 set report_dir [setting REPORT_DIR build/owncheck/timing]
 set kit_ref [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
-set corners {slow fast}
+set corners {slow typical fast}
 set clock_tree [setting CLOCK_TREE 1]
 set label [expr {$level eq "flat" ? "flat timing $mode" : "timing $level $mode"}]
 file mkdir $report_dir
@@ -38,7 +38,10 @@ if {$level ne "organdy_trk"} {
   lappend inputs PART_NETLIST $part_netlist
 }
 if {$level eq "organdy_trk"} {
-  lappend inputs PART_LIB_SLOW [setting PART_LIB_SLOW] PART_LIB_FAST [setting PART_LIB_FAST]
+  foreach corner $corners {
+    set name PART_LIB_[string toupper $corner]
+    lappend inputs $name [setting $name]
+  }
 }
 foreach {name path} $inputs {
   if {$path eq "" || ![file isfile $path]} {
@@ -48,14 +51,19 @@ foreach {name path} $inputs {
   }
 }
 
-# Read the kit at both corners
+# Time on one thread, since the modes and levels run side by side
+sta::set_thread_count 1
+
+# Read the kit at every corner
 define_corners {*}$corners
-set cell_liberty(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_liberty(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(typical) typ_1p20V_25C
+set cell_corner(fast) fast_1p32V_m40C
 set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typical) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 foreach corner $corners {
-  read_liberty -corner $corner $cell_liberty($corner)
+  read_liberty -corner $corner $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
   foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
     read_liberty -corner $corner $kit_ref/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
   }
@@ -96,7 +104,7 @@ foreach corner $corners {
   lappend spef_files $spef
 }
 if {[llength [lsort -unique $spef_files]] == 1} {
-  puts "$label: note: one extraction stands at both corners"
+  puts "$label: note: one extraction stands at every corner"
 }
 report_parasitic_annotation -report_unannotated > $report_dir/annotation.txt
 set handle [open $report_dir/annotation.txt]
@@ -210,7 +218,7 @@ foreach corner $corners {
       fault "no $kind path reported at the $corner corner in $mode"
       continue
     }
-    set line [format "%-5s %-5s worst slack %8.3f ns" $corner $kind $slack]
+    set line [format "%-7s %-5s worst slack %8.3f ns" $corner $kind $slack]
     puts "$label: $line"
     puts $summary $line
     if {$slack < 0 && $judge_slack} {
@@ -238,7 +246,7 @@ foreach corner $corners {
     set text [read $handle]
     close $handle
     foreach {figure clock value} [clock_figures $kind $text] {
-      set line [format "%-5s clock %-4s %-12s %7.3f ns" $corner $clock $figure $value]
+      set line [format "%-7s clock %-4s %-12s %7.3f ns" $corner $clock $figure $value]
       puts "$label: $line"
       puts $summary $line
     }
