@@ -41,7 +41,7 @@
 namespace eval ::trk_grade {
   variable given {
     base {period 8.68   pclk 20.0 tester 40.0 apb 8.0 tx 4.3  smp 3.5  wgt 3.9  est 4.6  part_outside 5.5}
-    g128 {period 7.8125 pclk 20.0 tester 40.0 apb 8.0 tx 3.88 smp 3.16 wgt 3.52 est 4.15 part_outside 4.95}
+    g128 {period 7.8125 pclk 20.0 tester 40.0 apb 8.0 tx 3.88 smp 3.16 wgt 3.52 est 4.15 part_outside 4.96}
   }
 
   # Round to 10 ps, after clearing the binary fraction's last digits

@@ -41,17 +41,17 @@ lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
-# Port budgets: the top gets 4.95 ns of each cycle for its register, wires
+# Port budgets: the top gets 4.96 ns of each cycle for its register, wires
 # and repeaters (5.5 ns at 8.680 ns, scaled with the period)
 [[timing.port]]
 name = ["smp_*", "rd_*", "win_mu", "ref_*"]
 modes = ["func"]
-input_ns = [0.0, 4.95]
+input_ns = [0.0, 4.96]
 
 [[timing.port]]
 name = ["acc_*"]
 modes = ["func"]
-output_ns = [0.0, 4.95]
+output_ns = [0.0, 4.96]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
