@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second review of the plan followed with five
 more cases, the review of the weight hold (``WHOLD``), which was added
 to the released top by a metal-only ECO, gave five more, and the review of
-the power work of release 1.5 five more. Each row gives the failing case, its severity, the fix that the
+the power work of release 1.5 five more. The 128 MHz grade adds five cases
+of its own. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. A bench run
 is named by its plusargs, as ``test=NAME``.
 
@@ -351,3 +352,83 @@ Power work
        views are then those of its own layout.
      - ``make ci`` at that commit, a clean ``make signoff`` with ``eco/``
        empty
+
+128 MHz grade
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - Bounds derived from the base period stay as they were. The top's
+       functional constraints bound ``trk_pwr_good``, the resets,
+       ``trk_pwr_req`` and the APB crossing to 8.0 ns and the partition's
+       ``rst_n`` to 2.88 ns, because each path must end within a cycle of
+       8.680 ns. At 7.8125 ns a path of 7.9 ns into the loss register passes
+       sign-off, the loss is seen one edge late, and a result read through
+       closing clamps is committed.
+     - high
+     - Every figure derived from the period stands in the grade's table of
+       constraints and is derived again by its own rule (plan, section
+       Ports and budgets): 7.13 ns for the in-cycle paths and the crossing,
+       11.03 ns through the clamps to ``scan_out`` and 2.55 ns for the
+       partition's ``rst_n`` at 128 MHz.
+     - the sdc, constrained and exceptions checks of the grade's
+       configurations, on the constraints as they read them
+   * - DR-24
+     - The load switch's deadline shrinks by 10%. At ``PWR_TIMEOUT``'s reset
+       value the sequencer's waits end after 65,536 cycles, 569 us at
+       115.2 MHz and 512 us at 128 MHz. A switch built to release 1.5's
+       integration notes that settles in 540 us sets ``UP_TIMEOUT`` at the
+       grade, leaves the partitions off and drops every header, while the
+       testbench's switch counts cycles and passes.
+     - high
+     - The integration notes give the deadline at both grades, 65,531
+       cycles from the request (511.96 us at 128 MHz), bind a switch for
+       both grades to the 128 MHz figure and give the ``PWR_TIMEOUT`` for
+       a slower switch.
+     - ``make sim-switch-deadline`` at 7.8125 ns, with the switch's delay
+       in time: a switch inside the deadline comes up, and one beyond it
+       sets ``UP_TIMEOUT``. ``make own-bad-inputs`` expects a power-up of the
+       late switch and sees the check fail
+   * - DR-25
+     - A listed survivor fails both grades. The partition catches exactly
+       26 of 30 mutants, its bar. Both grades share the RTL, the bench and
+       the mutants drawn, so one new survivor fails the mutant check in
+       both partition configurations and leaves both tops open through
+       their levels check.
+     - medium
+     - An RTL change that takes either level under its bar is held back.
+       Only a survivor above the bar is listed.
+     - the mutant check on each RTL change, in the configurations of both
+       grades. The grade made no RTL change
+   * - DR-26
+     - The next metal-only change is signed off at the base grade alone.
+       With a patch in ``eco/``, ``make signoff`` ran the ECO's
+       configuration with the base grade's limits and built the views from
+       the ECO's layout, while the grade's configuration judged the layout
+       from before the ECO. With the grade's small margin, a rerouted net
+       could fail at 128 MHz unseen.
+     - medium
+     - An ECO configuration at the grade (``signoff/organdy_trk_eco_g128.toml``)
+       runs beside the base grade's whenever ``eco/`` holds a patch, and
+       the partition's runs under the patch cover both grades.
+     - the configuration's validation now, and its run at the next
+       metal-only change
+   * - DR-27
+     - Whole runs twice over do not fit a working session. Four whole runs
+       and then four release runs on two unchanged GDS files, each top run
+       with about 44 minutes of drc, come on top of the build, the
+       project's own checks at both grades and the closure attempts. Left
+       to the fallback, the grade is open and its release run fails.
+     - medium
+     - Closure attempts are judged with partial sign-off runs. The release
+       is one clean ``make signoff`` with the release flag, the grades side
+       by side. In the fallback the grade runs without the release flag.
+     - the stage times in the 128 MHz grade's closure record in ``runs/``

@@ -3,9 +3,10 @@ Organdy-TRK integration notes
 
 Organdy-TRK is delivered as one hard block, ``organdy_trk``, of 4,200 x
 2,100 um in IHP SG13G2. The four partitions ``u_part0`` to ``u_part3`` and
-their SRAMs are inside it. The block runs on ``clk`` at 115.2 MHz and on
-``pclk`` at 50 MHz. Its always-on logic runs on VDD and its partitions on
-VDD_TRK, which an off-chip load switch provides under the block's control.
+their SRAMs are inside it. The block runs on ``clk`` at 115.2 MHz at its
+base grade or at 128 MHz at its 128 MHz grade, and on ``pclk`` at 50 MHz at
+both. Its always-on logic runs on VDD and its partitions on VDD_TRK, which
+an off-chip load switch provides under the block's control.
 Every port is registered inside the block.
 
 Figures that depend on the layout come from the clean build and sign-off
@@ -17,6 +18,54 @@ gave says so. That commit is release 1.5, which carries the weight hold
 fills both levels with decap cells. The pins are unchanged. The partition
 is 0.48 um narrower than in release 1.4, and the supply taps moved with the
 partitions' inner edges (section Supplies).
+
+Release 1.6 signs one layout off at both speed grades. Its timing, power
+and other figures at both grades are in the README's status table
+(*Organdy-TRK*, section Status). The figures on this page that depend on
+the layout are release 1.5's, at the base grade.
+
+Speed grades
+------------
+
+The grades share the netlists, the layout, the pins, the power intent and
+the function. They differ in the ``clk`` period, and with it in the port
+budgets on ``clk``, the bounds inside the block and the load switch's
+deadline in time. Nothing in the block is set for the grade except
+``PWR_TIMEOUT`` for a slow load switch (section Load switch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base grade
+     - 128 MHz grade
+   * - ``clk``
+     - 115.2 MHz (8.680 ns)
+     - 128 MHz (7.8125 ns)
+   * - element sample rate, symbol rate
+     - 28.8 Msample/s, 14.4 Msym/s
+     - 32 Msample/s, 16 Msym/s
+   * - ``pclk``, scan shift clock
+     - 50 MHz (20 ns), 25 MHz (40 ns)
+     - 50 MHz (20 ns), 25 MHz (40 ns)
+   * - sign-off configuration, partition
+     - ``signoff/trk_part.toml``
+     - ``signoff/trk_part_g128.toml``
+   * - sign-off configuration, top
+     - ``signoff/organdy_trk.toml``
+     - ``signoff/organdy_trk_g128.toml``
+   * - bench runs, partition and top
+     - ``designs/trk_part.json``, ``design.json``
+     - ``designs/trk_part_g128.json``, ``designs/organdy_trk_g128.json``
+   * - sign-off configuration after a metal-only change
+     - ``signoff/organdy_trk_eco.toml``
+     - ``signoff/organdy_trk_eco_g128.toml``
+
+A grade's configurations judge the same layout files with the grade's
+limits and constraints. Its bench runs are the same testbench, cases and
+plusargs as the base grade's, with the grade's period (``+period_ns=7.8125``
+at 128 MHz). The top's configuration of each grade reads the partition's run
+of the same grade for its levels check.
 
 Pins
 ----
@@ -122,6 +171,25 @@ change these heights, change them on both edges and for every tile.
 Clocks
 ------
 
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Base grade
+     - 128 MHz grade
+   * - ``clk``
+     - 8.680 ns
+     - 7.8125 ns
+   * - ``pclk``
+     - 20 ns
+     - 20 ns
+   * - ``clk`` and ``pclk`` in ``shift``
+     - 40 ns
+     - 40 ns
+
+Both grades are timed at the same corners with 5% OCV derates, 0.3 ns of
+setup uncertainty and 0.05 ns of hold uncertainty.
+
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The table gives that mean, from ``clk`` or ``pclk``
 at the pin to the registers, with a ``sg13g2_buf_4`` driving the pin, and
@@ -218,73 +286,94 @@ and its budgets are the same.
 
    * - Ports
      - Clock
-     - ``func`` and ``trk_off``
-     - ``shift`` (40 ns)
+     - ``func`` and ``trk_off``, base grade
+     - ``func`` and ``trk_off``, 128 MHz grade
+     - ``shift`` (40 ns), both grades
    * - ``tx_in_*``
      - clk
      - 4.3 ns in
+     - 3.88 ns in
      - 20 ns in
    * - ``tx_out_*``
      - clk
      - 4.3 ns out
+     - 3.88 ns out
      - 20 ns out
    * - ``smp_*``
      - clk
      - 3.5 ns in
+     - 3.16 ns in
      - 20 ns in
    * - ``wgt_*``
      - clk
      - 3.9 ns out
+     - 3.52 ns out
      - 20 ns out
    * - ``est_data``, ``est_valid``
      - clk
      - 4.6 ns in
+     - 4.15 ns in
      - 20 ns in
    * - ``est_ready``
      - clk
      - 4.6 ns out
+     - 4.15 ns out
      - 20 ns out
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
        ``apb_pwdata``
      - pclk
      - 8.0 ns in
+     - 8.0 ns in
      - 20 ns in
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - pclk
+     - 8.0 ns out
      - 8.0 ns out
      - 20 ns out
    * - ``scan_in`` and ``scan_out`` bits 0, 1 and 3 to 18
      - clk
      - 4.34 ns in and out
+     - 3.91 ns in and out
      - 20 ns in and out
    * - ``scan_in[2]``, ``scan_out[2]``
      - pclk
+     - 10.0 ns in and out
      - 10.0 ns in and out
      - 20 ns in and out
    * - ``scan_en``
      - clk
      - held at 0
+     - held at 0
      - 20 ns in
    * - ``test_mode``
      - clk
+     - held at 0
      - held at 0
      - held at 1
    * - ``rst_n``
      - clk in ``shift``
      - asynchronous, 8.0 ns inside the block
+     - asynchronous, 7.13 ns inside the block
      - 20 ns in
    * - ``presetn``
      - pclk in ``shift``
      - asynchronous, 8.0 ns inside the block
+     - asynchronous, 7.13 ns inside the block
      - 20 ns in
    * - ``trk_pwr_good``
      - clk in ``shift``
      - asynchronous, 8.0 ns inside the block
+     - asynchronous, 7.13 ns inside the block
      - 20 ns in
    * - ``trk_pwr_req``
      - clk in ``shift``
      - asynchronous, 8.0 ns inside the block
+     - asynchronous, 7.13 ns inside the block
      - 20 ns out
+
+The budgets on ``clk`` of the 128 MHz grade are the base grade's times
+7.8125 / 8.680, rounded up to 10 ps, and the scan ports get half the
+``clk`` period. The budgets on ``pclk`` are the same at both grades.
 
 The budgets assume a ``sg13g2_buf_4`` driving every input and 15 fF on every
 output. A weaker driver or a heavier load comes out of the budget outside.
@@ -292,9 +381,11 @@ output. A weaker driver or a heavier load comes out of the budget outside.
 The asynchronous rows give the bound that the block keeps inside itself
 instead of a budget. The resets reach their synchronizers, and
 ``trk_pwr_good`` reaches the clamps, its synchronizer and the power-loss
-latch, within 8.0 ns of the pin. ``trk_pwr_good`` reaches the partitions'
-``scan_out`` bits through their clamps within 12.34 ns. ``trk_pwr_req``
-leaves its register and reaches the pin within 8.0 ns. None of these has a
+latch, within 8.0 ns of the pin (7.13 ns at 128 MHz). ``trk_pwr_good``
+reaches the partitions' ``scan_out`` bits through their clamps within
+12.34 ns (11.03 ns). ``trk_pwr_req`` leaves its register and reaches the pin
+within 8.0 ns (7.13 ns). Each bound ends within one ``clk`` cycle of its
+grade, as the plan derives them (section Ports and budgets). None of these has a
 hold check. In ``shift`` the paths from ``rst_n`` and ``presetn`` to
 ``est_ready``, ``apb_pready`` and ``apb_pslverr`` are false, because these
 outputs are masked by the resets through gates alone and the tester moves a
@@ -304,6 +395,9 @@ Between two abutting tiles, ``tx_out_*`` of one tile is ready at
 8.68 - 4.3 - 0.3 = 4.08 ns and ``tx_in_*`` of the next is expected by
 4.3 ns. That leaves 0.22 ns for the connection and for the skew between the
 two tiles' clocks, so keep the tiles' ``clk`` balanced against each other.
+At 128 MHz ``tx_out_*`` is ready at 7.8125 - 3.88 - 0.3 = 3.63 ns and
+expected by 3.88 ns, which leaves 0.24 ns. Every tile of a chain runs at the
+same grade.
 
 Supplies
 --------
@@ -390,8 +484,9 @@ the testbench (``test=workload``) at the typical corner. There each supply is
      - 27.7 mA
      - the sum of VDD and VDD_TRK
 
-These are release 1.5's figures, 13% below release 1.4's 38.36 mW (record
-``power`` in ``runs/``).
+These are release 1.5's figures at the base grade, 13% below release 1.4's
+38.36 mW (record ``power`` in ``runs/``). Release 1.6's power at both grades
+is in the README's status table.
 
 The static drop of each rail at this workload and at 1.25 times it is
 recorded in ``runs/`` (record ``ir``).
@@ -431,7 +526,7 @@ sign-off's 33.27 mW for the same layout, because its timer gives the flops'
 internal power at 65% of sign-off's (5.65 against 8.64 mW). The last column
 scales that part of each mode by 1.53, and it is the figure to budget with.
 Note that ``shift`` draws more than ``func``, so size the tester's supply
-for it.
+for it. The modes' figures are release 1.5's at the base grade.
 
 Resets
 ------
@@ -533,19 +628,67 @@ the handshake runs as follows.
 
 ``trk_pwr_req`` is high from ``rst_n`` on, so the partitions come up after
 every reset without software, and ``rst_n`` alone never switches the rail
-off. Both waits end after ``PWR_TIMEOUT`` x 16 cycles, which at the reset
-value of 4,096 is 65,536 cycles (569 us). Raise ``trk_pwr_good`` within that
-time of ``trk_pwr_req`` rising, and lower it within that time of
-``trk_pwr_req`` falling, or the sequencer sets ``UP_TIMEOUT`` or
-``DOWN_TIMEOUT`` in ``PWR_ERR`` and goes to ``OFF``.
+off.
+
+Both waits end after ``PWR_TIMEOUT`` x 16 cycles, which at the reset value
+of 4,096 is 65,536 cycles. The sequencer counts ``clk`` cycles and one
+netlist serves both grades, so the switch's deadline in time is 10% shorter
+at 128 MHz. The sequencer sees a rise of power-good five edges after its
+synchronizer samples it and a fall after two (*Organdy-TRK interface*,
+section Power sequencing), so the deadlines are a few cycles inside the
+wait. They count from the ``clk`` edge that changes ``trk_pwr_req``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ``PWR_TIMEOUT`` = 4,096
+     - Cycles
+     - Base grade
+     - 128 MHz grade
+   * - wait
+     - 65,536
+     - 569 us
+     - 512 us
+   * - ``trk_pwr_good`` high after ``trk_pwr_req`` rises
+     - 65,531
+     - 568.8 us
+     - 511.96 us
+   * - ``trk_pwr_good`` low after ``trk_pwr_req`` falls
+     - 65,534
+     - 568.8 us
+     - 511.98 us
+
+Meet these, or the sequencer sets ``UP_TIMEOUT`` or ``DOWN_TIMEOUT`` in
+``PWR_ERR`` and goes to ``OFF``. A late power-good at power-up leaves the
+partitions off, and every header is then dropped into ``HDR_DROP_OFF``. A
+switch that must work at both grades is bound by the 128 MHz figures, and
+a switch built to release 1.5's figure of 569 us can miss them.
+
+A slower switch needs a larger ``PWR_TIMEOUT``, written before the power-up
+command. For a switch that raises power-good a time t after the request,
+at a ``clk`` period T, ``PWR_TIMEOUT`` must be at least ceil((t / T + 5) /
+16), with T of the fastest grade that the chip runs. A 700 us switch at
+128 MHz needs 700,000 / 7.8125 = 89,600 cycles and so ``PWR_TIMEOUT`` =
+ceil(89,605 / 16) = 5,601, which allows 700.09 us. The register holds 16
+bits, so the longest deadline is 1,048,555 cycles, 8.19 ms at 128 MHz.
+``rst_n`` sets ``PWR_TIMEOUT`` back to 4,096, and the power-up that follows
+a reset starts at once with it. With a slower switch that power-up ends in
+``UP_TIMEOUT``, so write ``PWR_TIMEOUT``, clear ``PWR_ERR`` and power up
+with ``PWR_CMD`` = 2.
+
+``make sim-switch-deadline`` simulates the top's RTL at the grade's period
+with a load switch whose delay is given in microseconds, and powers the
+partitions down and up by ``PWR_CMD``. A switch about 1 us inside the
+deadline must bring the partitions up without an error, and one about 1 us
+beyond it must end in ``OFF`` with ``UP_TIMEOUT`` set.
 
 An unplanned fall of ``trk_pwr_good`` closes the clamps through gates alone,
-within the 8.0 ns bound of the port budgets, and is latched at once, so a dip
-of any length is seen. The sequencer sets ``LOSS`` and runs the whole
-power-up again, partition reset included, once power-good returns. The
-switch must therefore lower ``trk_pwr_good`` at least 8.0 ns before VDD_TRK
-leaves its operating range, and keep it low until the rail has settled
-again.
+within the bound of the port budgets (8.0 ns, 7.13 ns at 128 MHz), and is
+latched at once, so a dip of any length is seen. The sequencer sets
+``LOSS`` and runs the whole power-up again, partition reset included, once
+power-good returns. The switch must therefore lower ``trk_pwr_good`` at
+least 8.0 ns before VDD_TRK leaves its operating range, which covers both
+grades, and keep it low until the rail has settled again.
 
 Weights are held in every power state. Estimates that arrive while the
 partitions are not up are dropped and counted in ``HDR_DROP_OFF``.
@@ -694,7 +837,10 @@ its RTL and is a new full layout, so ``eco/`` now holds no patch, and
 ``make`` runs none of the ECO's stages, runs or checks and builds the top's
 views from its own layout. The ECO's scripts stay as the way to make the
 next metal-only change on release 1.5. They last ran at release 1.4, which
-you rebuild from its commit (``216a22f``). The steps are these:
+you rebuild from its commit (``216a22f``). A change is signed off at both
+grades, so the 128 MHz grade has an ECO configuration of its own beside the
+base grade's. It has not run yet, since no patch is pending. The steps are
+these:
 
 1. Write the change as RTL and tests, and keep it as a patch in ``eco/``.
    The release's own RTL, tests and layout scripts stay as they are, so that
@@ -708,10 +854,12 @@ you rebuild from its commit (``216a22f``). The steps are these:
    each such change with a solver, maps the new logic onto the spare kinds
    and wires it to the nearest free spares. Only the touched nets are routed
    again. No cell is added, removed, moved or resized.
-4. ``make signoff-eco`` runs the whole sign-off of the changed top from the
-   patched copy, with the top's limits and a ``[frozen]`` check against the
-   released database, and ``make eco-checks`` runs the project's own checks
-   on its netlist.
+4. ``make signoff-eco-part`` runs the partition's sign-off of both grades
+   under the patched RTL and bench, which the changed top's levels check
+   reads. ``make signoff-eco`` then runs the whole sign-off of the changed
+   top from the patched copy at both grades side by side, each with its
+   grade's limits and a ``[frozen]`` check against the released database,
+   and ``make eco-checks`` runs the project's own checks on its netlist.
 
 A change that needs more than the spares near it, a new clock gate, or a
 new port needs a new layout instead.

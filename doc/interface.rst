@@ -5,7 +5,10 @@ This page specifies what you see at the pins of ``organdy_trk`` and of its
 partition ``trk_part``, the registers behind the APB port, and the arithmetic
 that makes the weights. It is written to verify from: every rule that a
 testbench or the reference model needs is stated here once. Clock cycles are
-cycles of ``clk`` unless ``pclk`` is named. An *edge* is a rising edge of
+cycles of ``clk`` unless ``pclk`` is named. The block has two speed grades,
+which differ only in the ``clk`` period: 8.680 ns (115.2 MHz) at the base
+grade and 7.8125 ns (128 MHz) at the 128 MHz grade. Every rule on this page
+counts cycles and holds at both. An *edge* is a rising edge of
 ``clk``, and a signal is *sampled at* the edge that captures it.
 
 Block ports
@@ -24,7 +27,9 @@ Block ports
      - in
      - 1
      -
-     - 115.2 MHz tracker clock, four times the element sample rate
+     - tracker clock, four times the element sample rate: 115.2 MHz
+       (28.8 Msample/s an element) at the base grade, 128 MHz
+       (32 Msample/s) at the 128 MHz grade
    * - ``rst_n``
      - in
      - 1
@@ -678,12 +683,22 @@ again before their clamps open. ``UP_WAIT`` clears the latch while power-good
 is high.
 
 Each wait times out after ``PWR_TIMEOUT`` x 16 cycles, at the end of its
-last cycle, and a timeout of 0 ends the wait after one cycle. A condition met
-in the same cycle as the timeout wins, with no error. A timeout in
-``DOWN_WAIT`` sets ``DOWN_TIMEOUT`` and goes to ``OFF``. A timeout in
-``UP_WAIT`` sets ``UP_TIMEOUT``, drops ``trk_pwr_req``, discards a held
-command and goes to ``OFF``. ``PWR_CMD`` acts only on the exact values 1
-and 2.
+last cycle, and a timeout of 0 ends the wait after one cycle. At the reset
+value that is 65,536 cycles, 569 us at 115.2 MHz and 512 us at 128 MHz. A
+condition met in the same cycle as the timeout wins, with no error. A
+timeout in ``DOWN_WAIT`` sets ``DOWN_TIMEOUT`` and goes to ``OFF``. A
+timeout in ``UP_WAIT`` sets ``UP_TIMEOUT``, drops ``trk_pwr_req``, discards
+a held command and goes to ``OFF``. ``PWR_CMD`` acts only on the exact
+values 1 and 2.
+
+A rise of power-good acts in ``UP_WAIT`` five edges after the synchronizer
+first samples it: two synchronizer stages, the clear of the latch and two
+stages of the latch's synchronizer. A fall acts in ``DOWN_WAIT`` after the
+two synchronizer stages. A power-up is therefore sure to end without
+``UP_TIMEOUT`` when power-good is sampled high within ``PWR_TIMEOUT`` x 16 -
+5 cycles of the edge that raises ``trk_pwr_req`` (65,531 cycles at the reset
+value), and a power-down without ``DOWN_TIMEOUT`` when it is sampled low
+within ``PWR_TIMEOUT`` x 16 - 2 cycles of the edge that lowers it.
 
 After ``rst_n`` the sequencer starts in ``UP_WAIT`` with ``trk_pwr_req``
 high, so ``rst_n`` alone never switches the rail off and the partitions come
@@ -824,7 +839,8 @@ handshake, and completes within 12 ``pclk`` cycles.
 
 Counters are 16 bits, saturate and are cleared by ``rst_n``. Loading
 ``PL_CODE`` steps the x sequence from index 0 to the code index, one step a
-cycle, so it takes up to 262,142 cycles (2.3 ms).
+cycle, so it takes up to 262,142 cycles (2.3 ms at 115.2 MHz, 2.0 ms at
+128 MHz).
 
 Access rules
 ~~~~~~~~~~~~

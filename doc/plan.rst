@@ -10,8 +10,9 @@ partitions of four elements each correlate their buffered samples against
 them. The top normalizes the sixteen smoothed correlations into conjugate
 weights and holds them on its north pins for the beamformer.
 
-The block is built in IHP SG13G2 at 115.2 MHz. This page is the
-specification of its structure, sizes, clocks and budgets. The pins,
+The block is built in IHP SG13G2 as one layout that is signed off at two
+speed grades, the base grade at 115.2 MHz and a 128 MHz grade. This page is
+the specification of its structure, sizes, clocks and budgets. The pins,
 registers and arithmetic are specified in the interface page, and the
 corrections that the plan received before design work are listed in the
 design review page.
@@ -26,22 +27,28 @@ Structure
      - Module
      - Instances
      - Supply
-     - Sign-off configuration
+     - Sign-off configuration, base grade
+     - Sign-off configuration, 128 MHz grade
    * - top
      - ``organdy_trk``
      - 1
      - VDD, always on
      - ``signoff/organdy_trk.toml``
+     - ``signoff/organdy_trk_g128.toml``
    * - partition
      - ``trk_part``
      - ``u_part0`` to ``u_part3``
      - VDD_TRK, switched off chip
      - ``signoff/trk_part.toml``
+     - ``signoff/trk_part_g128.toml``
 
 The partition is hardened once and placed four times. The top holds the
 reference generator, the window scheduler, the normalizer, the weight
 registers, the APB slave, the power sequencer, the clamps and the transmit
 pass-through.
+
+Both grades share the RTL, the netlists and the layout files. A grade's
+configurations judge those files with the grade's limits and constraints.
 
 Data flow
 ~~~~~~~~~
@@ -151,13 +158,39 @@ Clocks and modes
      - Domain
      - Reset
    * - ``clk``
-     - 115.2 MHz (8.680 ns), four times the element sample rate
+     - 115.2 MHz (8.680 ns) or 128 MHz (7.8125 ns) by grade, four times the
+       element sample rate
      - top and partitions
      - ``rst_n``
    * - ``pclk``
      - 50 MHz (20 ns), asynchronous to ``clk``
      - APB slave
      - ``presetn``
+
+The grades differ only in the ``clk`` period. Function, cycle counts,
+latency bounds and throughput in samples a cycle are the same at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base grade
+     - 128 MHz grade
+   * - ``clk``
+     - 115.2 MHz (8.680 ns)
+     - 128 MHz (7.8125 ns)
+   * - element sample rate, four cycles a sample
+     - 28.8 Msample/s
+     - 32 Msample/s
+   * - symbol rate, two samples a symbol
+     - 14.4 Msym/s
+     - 16 Msym/s
+   * - ``pclk``
+     - 50 MHz (20 ns)
+     - 50 MHz (20 ns)
+   * - scan shift, every clock
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
 
 Every register of the partitions and of the top's datapath runs on ``clk``.
 Only the APB slave runs on ``pclk``. The crossing between them is a
@@ -174,7 +207,7 @@ the power request are asynchronous.
      - Case analysis
    * - ``func``
      - top and partition
-     - ``clk`` 8.680 ns, ``pclk`` 20 ns
+     - ``clk`` 8.680 ns or 7.8125 ns, ``pclk`` 20 ns
      - ``test_mode`` = 0, ``scan_en`` = 0
    * - ``trk_off``
      - top
@@ -187,7 +220,7 @@ the power request are asynchronous.
 
 Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV derates and
 0.3 ns uncertainty. Hold is timed at the slow and the fast corner with
-0.05 ns.
+0.05 ns. Corners, derates and uncertainties are the same at both grades.
 
 A register bank that holds its value between strobes sits behind a clock
 gate (``trk_clock_gate``, on ``sg13g2_slgcp_1``) whose enable is the bank's
@@ -293,40 +326,55 @@ Ports and budgets
    * - Ports
      - Side
      - Clock
-     - Budget outside the block
+     - Budget outside the block, base grade
+     - Budget outside the block, 128 MHz grade
    * - ``tx_in_*``, ``tx_out_*``
      - west, east
      - clk
      - 4.3 ns in and out
+     - 3.88 ns in and out
    * - ``smp_*``
      - south
      - clk
      - 3.5 ns in
+     - 3.16 ns in
    * - ``wgt_*``
      - north
      - clk
      - 3.9 ns out
+     - 3.52 ns out
    * - ``est_*``
      - east
      - clk
      - 4.6 ns in, and out on ``est_ready``
+     - 4.15 ns in, and out on ``est_ready``
    * - ``apb_*``
      - east
      - pclk
+     - 8 ns in and out
      - 8 ns in and out
    * - ``trk_pwr_req``, ``trk_pwr_good``
      - east
      - none
      - asynchronous
+     - asynchronous
    * - ``scan_*``, ``test_mode``
      - south
      - clk or pclk
-     - 50% of the 40 ns shift period
+     - 50% of the 40 ns shift period, and 4.34 ns in ``func``
+     - 50% of the 40 ns shift period, and 3.91 ns in ``func``
+
+The neighbours' budgets on ``clk`` scale with the period. Each budget of the
+128 MHz grade is the base grade's times 7.8125 / 8.680, rounded up to 10 ps.
+The APB budget counts against ``pclk`` and stays at 8 ns. In ``func`` and
+``trk_off`` the scan ports and ``test_mode`` get half the ``clk`` period,
+rounded up to 10 ps, and ``scan_in[2]`` and ``scan_out[2]``, whose chain is
+on ``pclk``, get 10 ns.
 
 Every input is driven by ``sg13g2_buf_4`` and every output loads 15 fF. Every
 port is registered inside the block, so the outside budget leaves 8.680 -
 4.3 - 0.3 = 4.1 ns for the pin-to-register path in the worst case, the
-transmit bus.
+transmit bus. At the 128 MHz grade it leaves 7.8125 - 3.88 - 0.3 = 3.63 ns.
 
 Every partition port is registered on both sides of the partition's edge.
 The partition's own budgets give the top most of a cycle for its wires: an
@@ -334,6 +382,75 @@ input arrives 5.5 ns after the clock at the partition pin, and an output may
 take 5.5 ns outside. That leaves the partition 8.680 - 5.5 - 0.3 = 2.88 ns
 between its pin and its port register, and the top 5.5 ns for a register,
 a repeater and a wire across half the block.
+
+At the 128 MHz grade the top keeps the same fraction of the period, 5.5 x
+7.8125 / 8.680 = 4.9503 ns, rounded up to 4.96 ns. An input arrives 4.96
+ns after the clock at the partition pin, and an output may take 4.96 ns outside. That leaves the
+partition 7.8125 - 4.96 - 0.3 = 2.55 ns between its pin and its port
+register, and the top 4.96 ns for a register, a repeater and a wire across
+half the block. At the inputs (``smp_*``, ``rd_*``, ``win_mu``, ``ref_*``)
+the share covers the clock-to-output of the top's repeater register and the
+wires and repeaters up to the partition pin. At the outputs (``acc_*``) it
+covers the top's clamp gate, the wires and the setup of the top's capture
+register. The wires are the same at both grades, because the layout is one,
+so the top's sign-off at the 128 MHz grade, which times these paths against
+the partition's view, shows whether 4.96 ns holds them. The partition's
+``rst_n`` leaves the top the same share (table below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition budget
+     - Base grade
+     - 128 MHz grade
+   * - the top's share at the partition's ports
+     - 5.5 ns
+     - 4.96 ns
+   * - left inside the partition, the period less the share
+     - 3.18 ns
+     - 2.85 ns
+   * - pin to port register, less the setup uncertainty
+     - 2.88 ns
+     - 2.55 ns
+
+The asynchronous paths, the APB crossing and the partition reset are
+bounded by a maximum delay instead of a clock. Each bound is derived from
+the period, at every grade by its own rule, so that the path ends within
+its cycle. The setup uncertainty is 0.3 ns, and 0.38 ns covers the setup
+time of the receiving register and the spread of ``clk`` arrivals among the
+receiving registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Rule
+     - Base grade
+     - 128 MHz grade
+   * - ``rst_n`` and ``presetn`` to their synchronizers, ``trk_pwr_good``
+       to the clamps, its synchronizer and the loss register,
+       ``trk_pwr_req`` from its register to the pin
+     - period - 0.3 - 0.38, rounded down to 10 ps
+     - 8.00 ns
+     - 7.13 ns
+   * - APB crossing: request, address, data and direction into ``clk``,
+       acknowledge, read data and error into ``pclk``
+     - the same rule on the shorter of the two periods
+     - 8.00 ns
+     - 7.13 ns
+   * - ``trk_pwr_good`` through the partitions' clamps to their
+       ``scan_out`` bits
+     - the first rule plus half the period
+     - 12.34 ns
+     - 11.03 ns
+   * - partition ``rst_n``, from the partition's pin to its
+       synchronizer
+     - period - the top's share - 0.3, rounded down to 10 ps
+     - 2.88 ns
+     - 2.55 ns
+
+``constraints/grades.tcl`` holds each grade's given figures and these rules,
+and every constraint file of both levels takes its figures from it.
 
 Latency
 ~~~~~~~
@@ -354,8 +471,9 @@ Latency
      - partition 24 (to ``acc_valid`` at its pins with the energy), top 22
        (clamp, capture, normalizer, weight register), 2 in reserve
 
-Both bounds hold without contention from another window. The testbench
-measures them on every uncontended window of its sustained run.
+Both bounds hold without contention from another window, and they count
+cycles, so they are the same at both grades. The testbench measures them on
+every uncontended window of its sustained run.
 
 Buffer margin
 ~~~~~~~~~~~~~
@@ -563,12 +681,12 @@ and 0.8% from the partition pins to its cells. Both limits files carry 0.8%.
 Test
 ----
 
-Scan shifts at 25 MHz. Chains never cross a domain or a clock: four chains
-of equal length in each partition, two on ``clk`` in the top and one on
-``pclk``, nineteen in all. In ``test_mode`` the clock gates are open, the
-reset synchronizers are bypassed, the clamps are open, the partition reset
-follows the ``rst_n`` pin and ``trk_pwr_req`` is held high, so that the
-sequencer's own scan flops cannot disturb a shift.
+Scan shifts at 25 MHz at both grades. Chains never cross a domain or a
+clock: four chains of equal length in each partition, two on ``clk`` in the
+top and one on ``pclk``, nineteen in all. In ``test_mode`` the clock gates
+are open, the reset synchronizers are bypassed, the clamps are open, the
+partition reset follows the ``rst_n`` pin and ``trk_pwr_req`` is held high,
+so that the sequencer's own scan flops cannot disturb a shift.
 
 Verification
 ------------
@@ -578,4 +696,5 @@ page. Its case generator writes the test cases in ``tests/cases/``. The
 testbench in ``tb/`` plays them against the block, compares every weight
 update with the model and measures the throughput and latency figures that
 the locked goals read. The partitions are tested where they stand, by the
-top's bench.
+top's bench. At the 128 MHz grade the bench runs the same cases with the
+same plusargs and the grade's ``clk`` period (``+period_ns=7.8125``).
