@@ -3,6 +3,7 @@
 include tools/sim.mk
 
 OWN_DIR ?= $(BUILD)/own
+GRADE ?= base
 PLACED_DIR := $(BUILD)/own/placed
 STA ?= sta
 OPENROAD ?= openroad -no_init -no_splash -exit
@@ -136,6 +137,7 @@ check-clamps: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
 # PART_RTL=1 puts the partition's RTL in place of its netlist, and then only its SRAM words are made unknown.
 sim-power-cycle: $(CHECK_TOP_NETLIST) $(if $(PART_RTL),,$(CHECK_PART_NETLIST))
 	$(call own_inputs,power-cycle simulation)
+	@test -n "$(call grade_figure,$(GRADE),period)" || { echo "power-cycle simulation FAIL: no clk period for grade $(GRADE)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/power_cycle
 	@python3 tests/register_probe.py $(CHECK_TOP_NETLIST) $(OWN_DIR)/power_cycle/register_probe.sv \
 	  --path power_cycle_tb.dut
@@ -145,7 +147,8 @@ sim-power-cycle: $(CHECK_TOP_NETLIST) $(if $(PART_RTL),,$(CHECK_PART_NETLIST))
 	  --top power_cycle_tb --bench $(OWN_DIR)/power_cycle/register_probe.sv $(OWN_DIR)/power_cycle/partition_state.sv \
 	  tests/power_cycle_tb.sv \
 	  --netlist $(CHECK_TOP_NETLIST) $(if $(PART_RTL),--part-rtl,$(CHECK_PART_NETLIST)) \
-	  --work $(OWN_DIR)/power_cycle --pass-line "power-cycle simulation PASS" +case=$(POWER_CASE)
+	  --work $(OWN_DIR)/power_cycle --pass-line "power-cycle simulation PASS" +case=$(POWER_CASE) \
+	  +period_ns=$(call grade_figure,$(GRADE),period)
 
 # Both resets from an unknown start
 sim-reset: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)

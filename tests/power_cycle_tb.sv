@@ -3,7 +3,6 @@
 
 module power_cycle_tb;
 
-  localparam real CLK_PERIOD_NS = 8.680;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam real PCLK_PHASE_NS = 3.37;
   localparam int RESET_CYCLES = 10;
@@ -14,6 +13,15 @@ module power_cycle_tb;
   localparam real RAIL_FALL_NS = 1.0;
   localparam logic [11:0] PWR_CMD = 12'h100;
   localparam real STATE_UPSET_NS = 0.01;
+
+  // Clock period of the speed grade
+  function automatic real period_plusarg();
+    real period = 8.680;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  real clk_period_ns = period_plusarg();
 
   // Ports
   logic clk = 1'b0;
@@ -171,8 +179,20 @@ module power_cycle_tb;
   endfunction
 
   // Clocks
+  // Each clk edge is placed from time 0, because half of 7.8125 ns is no whole number of ticks and the
+  // rounding would otherwise add up.
   initial begin
-    forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+    longint half_periods = 0;
+    $display("power-cycle simulation: clk period %0.4f ns", clk_period_ns);
+    if (!(clk_period_ns > 0.0)) begin
+      $display("power-cycle simulation FAIL: clk period %0.4f ns", clk_period_ns);
+      $finish;
+    end
+    forever begin
+      half_periods++;
+      #(half_periods * clk_period_ns / 2.0 - $realtime);
+      clk = ~clk;
+    end
   end
 
   initial begin
@@ -800,7 +820,7 @@ module power_cycle_tb;
     previous = 1'b0;
     while (second_row < 0 && stream_on) begin
       @(negedge clk);
-      #(CLK_PERIOD_NS / 4.0);
+      #(clk_period_ns / 4.0);
       if (dut.u_part0.rd_en === 1'b1 && dut.u_part0.rd_last === 1'b1) begin
         rows++;
         if (rows == 1) first_row = edge_index + 1;
@@ -867,7 +887,7 @@ module power_cycle_tb;
       logic open;
       logic [3:0] partition_reset;
       @(negedge clk);
-      #(CLK_PERIOD_NS / 4.0);
+      #(clk_period_ns / 4.0);
       state = power_state();
       open = dut.\u_pwrseq.u_open_test_gate .X;
       partition_reset = partition_reset_n();
@@ -999,7 +1019,7 @@ module power_cycle_tb;
   // Record each rise of acc_valid at the partitions
   always @(posedge clk) begin
     if (results_tracked) begin
-      #(CLK_PERIOD_NS / 4.0);
+      #(clk_period_ns / 4.0);
       if (dut.u_part0.acc_valid === 1'b1 && results_previous !== 1'b1) result_rises.push_back(edge_index);
       results_previous = dut.u_part0.acc_valid;
     end
@@ -1023,7 +1043,7 @@ module power_cycle_tb;
     settled = 0;
     for (int waited = 0; waited < RECOVERY_LIMIT && settled < SETTLED_UP_EDGES; waited++) begin
       @(negedge clk);
-      #(CLK_PERIOD_NS / 4.0);
+      #(clk_period_ns / 4.0);
       settled = (power_state() === state) ? settled + 1 : 0;
     end
     if (settled < SETTLED_UP_EDGES) begin
@@ -1184,7 +1204,7 @@ module power_cycle_tb;
 
   // Sample the reset synchronizers and the buffer ports late in each cycle, as the next edge sees them
   always @(negedge clk) begin
-    #(CLK_PERIOD_NS / 4.0);
+    #(clk_period_ns / 4.0);
     released_before = state.reset_released();
     for (int partition = 0; partition < 4; partition++) buffer_before[partition] = state.buffer_port(partition);
   end
@@ -1247,7 +1267,7 @@ module power_cycle_tb;
 
   always @(posedge clk) begin
     logic open;
-    #(CLK_PERIOD_NS / 4.0);
+    #(clk_period_ns / 4.0);
 
     // Buffer writes at this edge, and the word that the SRAM holds after them
     if (watch_sample >= 0) begin
@@ -1310,16 +1330,16 @@ module power_cycle_tb;
 
       // Drop power-good and wait in UP_WAIT with the rail down
       @(posedge clk);
-      #(CLK_PERIOD_NS / 4.0);
+      #(clk_period_ns / 4.0);
       loss_left = PHASE_HOLD_CYCLES;
       wait_state(STATE_UP_WAIT, {label, ": after the loss"});
       repeat (PHASE_OFF_CYCLES) @(posedge clk);
 
       // Return power-good at the next falling edge, once that edge drives the beat wanted
-      #(CLK_PERIOD_NS / 4.0);
+      #(clk_period_ns / 4.0);
       while (delay >= 0 && stream_beat != (wanted - delay % 4 + 4) % 4) begin
         @(posedge clk);
-        #(CLK_PERIOD_NS / 4.0);
+        #(clk_period_ns / 4.0);
       end
       rise_beat = stream_beat;
       rise_edge = edge_index + 1;
@@ -1354,6 +1374,12 @@ module power_cycle_tb;
   // Reset, play the case and drain
   initial begin
     string path;
+    // Keep the fixed delays after an edge inside its half cycle
+    if (LOSS_DELAY_NS + RAIL_FALL_NS >= clk_period_ns / 2.0) begin
+      fail($sformatf("power-good loss and rail fall (%0.1f ns after an edge) do not fit in half a clk period",
+                     LOSS_DELAY_NS + RAIL_FALL_NS));
+    end
+
     if (!$value$plusargs("case=%s", path)) path = "tests/cases/power.case";
     load_case(path);
     last_sample = sample_count;
