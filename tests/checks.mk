@@ -56,14 +56,14 @@ define own_inputs
 @$(if $(filter $(PLACED_DIR)/%,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)),echo "$(1): note: the placed netlist stands in for the final one",true)
 endef
 
-.PHONY: own-checks own-bad-inputs check-spares check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew \
-  power-report \
+.PHONY: own-checks own-bad-inputs check-spares check-clamps sim-power-cycle sim-switch-deadline sim-reset sim-scan \
+  timing-flat check-skew power-report \
   $(foreach mode,$(CHECK_MODES),timing-flat-$(mode))
 
 own-checks:
 	@status=0; \
-	for target in check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew check-spares check-taps \
-	  check-floorplan-top power-report power-modes; do \
+	for target in check-clamps sim-power-cycle sim-switch-deadline sim-reset sim-scan timing-flat check-skew check-spares \
+	  check-taps check-floorplan-top power-report power-modes; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "--- $$target: FAILED"; }; \
 	done; \
@@ -149,6 +149,35 @@ sim-power-cycle: $(CHECK_TOP_NETLIST) $(if $(PART_RTL),,$(CHECK_PART_NETLIST))
 	  --netlist $(CHECK_TOP_NETLIST) $(if $(PART_RTL),--part-rtl,$(CHECK_PART_NETLIST)) \
 	  --work $(OWN_DIR)/power_cycle --pass-line "power-cycle simulation PASS" +case=$(POWER_CASE) \
 	  +period_ns=$(call grade_figure,$(GRADE),period)
+
+# Power-up against the sequencer's wait, with a load switch that takes a set time
+# The RTL's deadline is PWR_TIMEOUT x 16 - 5 cycles from the request: 511.96 us at g128 and 568.81 us at base.
+# Power-good rises about 1 us either side of it, some 100 cycles. The delays at g128 are kept off whole
+# half microseconds, which are whole numbers of clk periods and would put power-good on a clk edge.
+SWITCH_EARLY_US_base := 568
+SWITCH_LATE_US_base := 570
+SWITCH_EARLY_US_g128 := 511.1
+SWITCH_LATE_US_g128 := 512.9
+SWITCH_EARLY_US ?= $(SWITCH_EARLY_US_$(GRADE))
+SWITCH_LATE_US ?= $(SWITCH_LATE_US_$(GRADE))
+SWITCH_DIR ?= $(OWN_DIR)/switch_deadline
+SWITCH_RUN = python3 tests/run_sim.py --simulator '$(SIM_FOUR_STATE)' --name "load switch deadline simulation $(1)" \
+  --seed $(SEED) --top switch_deadline_tb --bench tests/switch_deadline_tb.sv --netlist $(TOP_FILES) \
+  --work $(SWITCH_DIR)/$(1) --pass-line "load switch deadline simulation PASS" \
+  +period_ns=$(call grade_figure,$(GRADE),period) +switch_on_us=$(2) +expect=$(3) >$(SWITCH_DIR)/$(1).out 2>&1
+
+sim-switch-deadline:
+	@echo "load switch deadline simulation: grade $(GRADE), power-good at $(SWITCH_EARLY_US) and $(SWITCH_LATE_US) us"
+	@test -n "$(call grade_figure,$(GRADE),period)" || { echo "load switch deadline simulation FAIL: no clk period for grade $(GRADE)"; exit 1; }
+	@test -n "$(SWITCH_EARLY_US)" && test -n "$(SWITCH_LATE_US)" \
+	  || { echo "load switch deadline simulation FAIL: no switch delays for grade $(GRADE)"; exit 1; }
+	@mkdir -p $(SWITCH_DIR)
+	@status=0; \
+	$(call SWITCH_RUN,early,$(SWITCH_EARLY_US),up) & $(call SWITCH_RUN,late,$(SWITCH_LATE_US),timeout) & \
+	for run in 1 2; do wait -n || status=1; done; \
+	for run in early late; do grep -E "^(load switch|FAULT|Error)" $(SWITCH_DIR)/$$run.out || true; done; \
+	if [ $$status = 0 ]; then echo "load switch deadline PASS"; else echo "load switch deadline FAIL"; fi; \
+	exit $$status
 
 # Both resets from an unknown start
 sim-reset: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
@@ -389,6 +418,8 @@ own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR
 	  CHECK_TOP_NETLIST=$(BAD_DIR)/clamp_bypassed.v OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "power-cycle simulation, partition clocks gated outside UP" sim-power-cycle \
 	  CHECK_TOP_NETLIST=$(BAD_DIR)/clock_gated.v OWN_DIR=$(BAD_DIR)/run; \
+	expect_failure "load switch deadline, power-up expected of a switch slower than the deadline" sim-switch-deadline \
+	  SWITCH_EARLY_US=$(SWITCH_LATE_US) SWITCH_DIR=$(BAD_DIR)/run/switch_deadline; \
 	expect_failure "reset simulation, one reset removed" sim-reset CHECK_TOP_NETLIST=$(BAD_DIR)/reset_removed.v \
 	  OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "scan shift, one link broken" sim-scan CHECK_TOP_NETLIST=$(BAD_DIR)/chain_broken.v \

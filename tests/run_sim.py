@@ -81,7 +81,7 @@ def main():
                     seen_pass = True
                 if line.startswith("FAULT"):
                     faults += 1
-                if line.startswith(("[edge", "FAULT", "case ", "played", "chain", "reset", "scan", "power-cycle",
+                if line.startswith(("[edge", "FAULT", "case ", "played", "chain", "reset", "scan", "power-cycle", "load switch",
                                     "power mode", "Error", "error", "%Error")) or arguments.pass_line in line or " FAIL" in line:
                     print(line.rstrip()[:300], flush=True)
                 if time.time() - start > arguments.timeout:
