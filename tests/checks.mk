@@ -258,8 +258,12 @@ POWER_THREADS ?= 3
 POWER_MODE_CASE ?= tests/cases/workload.case
 POWER_TOP_NETLIST ?= $(TOP_LAYOUT)/final.v
 POWER_PART_NETLIST ?= $(PART_LAYOUT)/final.v
-POWER_TOP_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef
-POWER_PART_SPEF ?= $(BUILD)/signoff/$(PART)/parasitics/typ_1p20V_25C.spef
+# Sign-off runs of the grade, whose parasitics and power figures the modes take
+POWER_SIGNOFF_TOP ?= $(BUILD)/signoff/$(TOP)$(if $(filter base,$(GRADE)),,_$(GRADE))
+POWER_SIGNOFF_PART ?= $(BUILD)/signoff/$(PART)$(if $(filter base,$(GRADE)),,_$(GRADE))
+POWER_TOP_SPEF ?= $(POWER_SIGNOFF_TOP)/parasitics/typ_1p20V_25C.spef
+POWER_PART_SPEF ?= $(POWER_SIGNOFF_PART)/parasitics/typ_1p20V_25C.spef
+POWER_PERIOD = $(call grade_figure,$(GRADE),period)
 POWER_SCOPE := power_mode_tb/dut
 POWER_BENCH := tb/organdy_trk_tb_pkg.sv tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
   tests/power_mode_tb.sv
@@ -280,6 +284,7 @@ POWER_LENGTH_shift ?= 400000
 .PHONY: power-modes power-modes-all $(foreach mode,$(POWER_MODES),power-mode-$(mode))
 
 power-modes:
+	@echo "power modes: grade $(GRADE), clk $(POWER_PERIOD) ns, results in $(POWER_DIR)"
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory power-modes-all THREADS=$(POWER_THREADS) || status=1; \
 	echo "power modes: $$(( $$(date +%s) - start )) s in all, $(POWER_THREADS) threads"; \
@@ -294,16 +299,17 @@ power-modes-all:
 	  echo "--- power mode $$mode: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "=== power by mode and rail"; \
-	python3 tests/power_table.py --dir $(POWER_DIR) --modes $(POWER_MODES) \
-	  --signoff-top $(BUILD)/signoff/$(TOP)/report.json --signoff-part $(BUILD)/signoff/$(PART)/report.json \
+	python3 tests/power_table.py --dir $(POWER_DIR) --modes $(POWER_MODES) --period-ns $(POWER_PERIOD) \
+	  --signoff-top $(POWER_SIGNOFF_TOP)/report.json --signoff-part $(POWER_SIGNOFF_PART)/report.json \
 	  || status=1; \
 	exit $$status
 
 # One mode: simulation with its activity, the activity moved onto the cell pins, then power by rail
 define power_mode
 power-mode-$(1):
-	@echo "power mode $(1): top $(POWER_TOP_NETLIST), partition $(POWER_PART_NETLIST)"
+	@echo "power mode $(1): grade $(GRADE), top $(POWER_TOP_NETLIST), partition $(POWER_PART_NETLIST)"
 	@rm -rf $(POWER_DIR)/$(1) && mkdir -p $(POWER_DIR)/$(1)
+	@test -n "$(POWER_PERIOD)" || { echo "power mode $(1) FAIL: no clk period for grade $(GRADE)"; exit 1; }
 	@missing=0; \
 	for file in $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) $(POWER_TOP_SPEF) $(POWER_PART_SPEF) $(POWER_SDC_$(1)) \
 	  $(POWER_MODE_CASE); do \
@@ -315,11 +321,11 @@ power-mode-$(1):
 	  --work $(POWER_DIR)/$(1) --pass-line "power mode simulation $(1) PASS" \
 	  --activity $(POWER_DIR)/$(1)/nets.saif --activity-scope $(subst /,.,$(POWER_SCOPE)) \
 	  --activity-from-ns $(POWER_FROM_$(1)) +mode=$(1) +case=$(POWER_MODE_CASE) +window_from_ns=$(POWER_FROM_$(1)) \
-	  $(if $(POWER_LENGTH_$(1)),+window_ns=$(POWER_LENGTH_$(1)))
+	  $(if $(POWER_LENGTH_$(1)),+window_ns=$(POWER_LENGTH_$(1))) +period_ns=$(POWER_PERIOD)
 	@python3 tests/saif_pins.py $(POWER_DIR)/$(1)/nets.saif --top $(POWER_TOP_NETLIST) --part $(POWER_PART_NETLIST) \
 	  --scope $(POWER_SCOPE) -o $(POWER_DIR)/$(1)/pins.saif
 	@status=0; \
-	MODE=$(1) REPORT_DIR=$(POWER_DIR)/$(1) TOP_NETLIST=$(POWER_TOP_NETLIST) PART_NETLIST=$(POWER_PART_NETLIST) \
+	TRK_GRADE=$(GRADE) MODE=$(1) REPORT_DIR=$(POWER_DIR)/$(1) TOP_NETLIST=$(POWER_TOP_NETLIST) PART_NETLIST=$(POWER_PART_NETLIST) \
 	  TOP_SPEF=$(POWER_TOP_SPEF) PART_SPEF=$(POWER_PART_SPEF) SDC=$(POWER_SDC_$(1)) \
 	  ACTIVITY=$(POWER_DIR)/$(1)/pins.saif SCOPE=$(POWER_SCOPE) \
 	  $(PNR_RUN) -log $(POWER_DIR)/$(1)/power.log tests/mode_power.tcl >/dev/null 2>&1 || status=$$$$?; \

@@ -3,7 +3,6 @@
 
 module power_mode_tb;
 
-  localparam real FUNC_CLK_NS = 8.680;
   localparam real FUNC_PCLK_NS = 20.0;
   localparam real PCLK_PHASE_NS = 3.37;
   localparam real TESTER_PERIOD_NS = 40.0;
@@ -24,6 +23,7 @@ module power_mode_tb;
   string case_path = "tests/cases/workload.case";
   real window_from_ns = 20000.0;
   real window_ns = 0.0;
+  real func_clk_ns = 8.680;
   real clk_period_ns;
   real pclk_period_ns;
   real pclk_phase_ns;
@@ -261,9 +261,16 @@ module power_mode_tb;
   endtask
 
   // Clocks
+  // Each clk edge is placed from time 0, because half of 7.8125 ns is no whole number of ticks and the
+  // rounding would otherwise add up.
   initial begin
+    longint half_periods = 0;
     wait (clk_period_ns > 0.0);
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      half_periods++;
+      #(half_periods * clk_period_ns / 2.0 - $realtime);
+      clk = ~clk;
+    end
   end
 
   initial begin
@@ -705,16 +712,21 @@ module power_mode_tb;
     void'($value$plusargs("mode=%s", mode));
     void'($value$plusargs("case=%s", case_path));
     void'($value$plusargs("window_ns=%f", window_ns));
+    void'($value$plusargs("period_ns=%f", func_clk_ns));
+    if (!(func_clk_ns > 0.0)) begin
+      $display("power mode simulation %s FAIL: clk period %0.4f ns", mode, func_clk_ns);
+      $finish;
+    end
     if (mode == "shift") begin
       clk_period_ns = TESTER_PERIOD_NS;
       pclk_period_ns = TESTER_PERIOD_NS;
       pclk_phase_ns = 0.0;
     end else begin
-      clk_period_ns = FUNC_CLK_NS;
+      clk_period_ns = func_clk_ns;
       pclk_period_ns = FUNC_PCLK_NS;
       pclk_phase_ns = PCLK_PHASE_NS;
     end
-    $display("power mode %s: clk %0.2f ns, pclk %0.2f ns, window from %0.1f ns", mode, clk_period_ns, pclk_period_ns,
+    $display("power mode %s: clk %0.4f ns, pclk %0.2f ns, window from %0.1f ns", mode, clk_period_ns, pclk_period_ns,
              window_from_ns);
     case (mode)
       "func", "trk_off": run_functional();

@@ -81,9 +81,26 @@ def signoff_power(top_report, part_report, partitions):
     """Sign-off's power of the func workload by rail and by kind; the top's figure holds the partitions' run"""
     top = json.loads(read_text(top_report))["figures"]
     part = json.loads(read_text(part_report))["figures"]
+    if top["period_clk_ns"] != part["period_clk_ns"]:
+        raise Fault(f"the top's run is at {top['period_clk_ns']} ns, the partition's at {part['period_clk_ns']} ns")
     rails = {"VDD": top["power_mw"] - partitions * part["power_mw"], "VDD_TRK": partitions * part["power_mw"]}
     kinds = {kind: top[f"{kind}_power_mw"] + partitions * part[f"{kind}_power_mw"] for kind in KINDS}
-    return rails, kinds, top["power_mw"]
+    leakage = {"VDD": top["leakage_power_mw"], "VDD_TRK": partitions * part["leakage_power_mw"]}
+    return rails, kinds, top["power_mw"], leakage, top["period_clk_ns"]
+
+
+def compare(lines, title, own, own_kinds, reference, reference_kinds):
+    own_total = sum(own.values())
+    reference_total = sum(reference.values())
+    lines.append(f"{title}: {own_total:.2f} mW against {reference_total:.2f} mW, "
+                 f"{own_total - reference_total:+.2f} mW ({100.0 * (own_total / reference_total - 1.0):+.1f}%)")
+    for rail in RAILS:
+        lines.append(f"  {rail}: {own[rail]:.2f} mW against {reference[rail]:.2f} mW, "
+                     f"{own[rail] - reference[rail]:+.2f} mW ({100.0 * (own[rail] / reference[rail] - 1.0):+.1f}%)")
+    for kind in KINDS:
+        if kind in reference_kinds:
+            lines.append(f"  {kind}: {own_kinds[kind]:.3f} mW against {reference_kinds[kind]:.3f} mW, "
+                         f"{own_kinds[kind] - reference_kinds[kind]:+.3f} mW")
 
 
 def main():
@@ -93,6 +110,7 @@ def main():
     parser.add_argument("--signoff-top", required=True, help="the top's sign-off report.json")
     parser.add_argument("--signoff-part", required=True, help="the partition's sign-off report.json")
     parser.add_argument("--partitions", type=int, default=4)
+    parser.add_argument("--period-ns", type=float, required=True, help="clk period of the simulated grade")
     arguments = parser.parse_args()
 
     results = {}
@@ -103,8 +121,8 @@ def main():
         except (Fault, ValueError) as error:
             faults.append(str(error))
     try:
-        reference, reference_kinds, reference_total = signoff_power(arguments.signoff_top, arguments.signoff_part,
-                                                                    arguments.partitions)
+        reference, reference_kinds, reference_total, reference_leakage, reference_period = signoff_power(
+            arguments.signoff_top, arguments.signoff_part, arguments.partitions)
     except (Fault, KeyError, ValueError) as error:
         faults.append(f"sign-off's power: {error}")
         reference = None
@@ -147,17 +165,22 @@ def main():
     # Own func figure against sign-off's
     if reference is not None and "func" in results:
         own = results["func"]["rails"]
-        own_total = own["VDD"] + own["VDD_TRK"]
+        own_kinds = {kind: sum(results["func"]["kinds"][rail][kind] for rail in RAILS) for kind in KINDS}
         lines.append("")
-        lines.append(f"func against sign-off: {own_total:.2f} mW against {reference_total:.2f} mW, "
-                     f"{own_total - reference_total:+.2f} mW ({100.0 * (own_total / reference_total - 1.0):+.1f}%)")
-        for rail in RAILS:
-            lines.append(f"  {rail}: {own[rail]:.2f} mW against {reference[rail]:.2f} mW, "
-                         f"{own[rail] - reference[rail]:+.2f} mW ({100.0 * (own[rail] / reference[rail] - 1.0):+.1f}%)")
-        for kind in KINDS:
-            value = sum(results["func"]["kinds"][rail][kind] for rail in RAILS)
-            lines.append(f"  {kind}: {value:.3f} mW against {reference_kinds[kind]:.3f} mW, "
-                         f"{value - reference_kinds[kind]:+.3f} mW")
+        lines.append(f"sign-off runs {os.path.dirname(arguments.signoff_top)} and "
+                     f"{os.path.dirname(arguments.signoff_part)}: clk {reference_period} ns, "
+                     f"simulated clk {arguments.period_ns} ns")
+        compare(lines, "func against sign-off", own, own_kinds, reference, reference_kinds)
+
+        # Scale a run of another grade to the simulated clock, at the same energy a cycle
+        if abs(reference_period - arguments.period_ns) > 1e-6:
+            ratio = reference_period / arguments.period_ns
+            scaled = {rail: (reference[rail] - reference_leakage[rail]) * ratio + reference_leakage[rail]
+                      for rail in RAILS}
+            scaled_kinds = {kind: reference_kinds[kind] * (1.0 if kind == "leakage" else ratio) for kind in KINDS}
+            lines.append(f"note: the sign-off run is at clk {reference_period} ns, not the simulated "
+                         f"{arguments.period_ns} ns; its dynamic power is scaled by {ratio:.4f} below")
+            compare(lines, "func against sign-off, scaled", own, own_kinds, scaled, scaled_kinds)
 
     text = "\n".join(lines) + "\n"
     print(text, end="")
