@@ -278,8 +278,9 @@ FORCE:
 # The metal-only change that eco/ holds, if any: a patch beside eco.mk
 ECO_PATCH := $(wildcard eco/*.patch)
 
-# Every level from its sources to GDS and a whole sign-off run, one level at
-# a time, the project's own checks on the final netlists, and the views. When
+# Every level from its sources to GDS and whole sign-off runs of both grades,
+# one level at a time, the project's own checks on the final netlists (those
+# that read the clock at both grades), and the views. When
 # eco/ holds a change, the ECO of the top, its runs and its own checks come
 # before the views, which are then those of the layout after the ECO.
 signoff:
@@ -290,6 +291,7 @@ ifneq ($(ECO_PATCH),)
 	@$(MAKE) --no-print-directory signoff-eco
 endif
 	@$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory own-checks-grade
 ifneq ($(ECO_PATCH),)
 	@$(MAKE) --no-print-directory eco-checks
 else

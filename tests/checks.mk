@@ -70,14 +70,14 @@ define own_inputs
 @$(if $(filter $(PLACED_DIR)/%,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)),echo "$(1): note: the placed netlist stands in for the final one",true)
 endef
 
-.PHONY: own-checks own-checks-grade own-bad-inputs check-spares check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew \
-  power-report \
+.PHONY: own-checks own-checks-grade own-bad-inputs check-spares check-clamps sim-power-cycle sim-switch-deadline \
+  sim-reset sim-scan timing-flat check-skew power-report \
   $(foreach mode,$(CHECK_MODES),timing-flat-$(mode))
 
 own-checks:
 	@status=0; \
-	for target in check-clamps sim-power-cycle sim-reset sim-scan timing-flat check-skew check-spares check-taps \
-	  check-floorplan-top power-report power-modes; do \
+	for target in check-clamps sim-power-cycle sim-switch-deadline sim-reset sim-scan timing-flat check-skew check-spares \
+	  check-taps check-floorplan-top power-report power-modes; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "--- $$target: FAILED"; }; \
 	done; \
@@ -85,8 +85,7 @@ own-checks:
 	exit $$status
 
 # The checks that read the clock, again at the faster grade
-# The power benches join the list once they take the grade's period.
-GRADE_CHECKS ?= timing-flat check-skew
+GRADE_CHECKS ?= timing-flat check-skew sim-power-cycle sim-switch-deadline power-modes
 CHECK_GRADE ?= g128
 own-checks-grade:
 	@status=0; \
@@ -165,6 +164,7 @@ check-clamps: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
 # PART_RTL=1 puts the partition's RTL in place of its netlist, and then only its SRAM words are made unknown.
 sim-power-cycle: $(CHECK_TOP_NETLIST) $(if $(PART_RTL),,$(CHECK_PART_NETLIST))
 	$(call own_inputs,power-cycle simulation)
+	@test -n "$(call grade_figure,$(GRADE),period)" || { echo "power-cycle simulation FAIL: no clk period for grade $(GRADE)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/power_cycle
 	@python3 tests/register_probe.py $(CHECK_TOP_NETLIST) $(OWN_DIR)/power_cycle/register_probe.sv \
 	  --path power_cycle_tb.dut
@@ -174,7 +174,37 @@ sim-power-cycle: $(CHECK_TOP_NETLIST) $(if $(PART_RTL),,$(CHECK_PART_NETLIST))
 	  --top power_cycle_tb --bench $(OWN_DIR)/power_cycle/register_probe.sv $(OWN_DIR)/power_cycle/partition_state.sv \
 	  tests/power_cycle_tb.sv \
 	  --netlist $(CHECK_TOP_NETLIST) $(if $(PART_RTL),--part-rtl,$(CHECK_PART_NETLIST)) \
-	  --work $(OWN_DIR)/power_cycle --pass-line "power-cycle simulation PASS" +case=$(POWER_CASE)
+	  --work $(OWN_DIR)/power_cycle --pass-line "power-cycle simulation PASS" +case=$(POWER_CASE) \
+	  +period_ns=$(call grade_figure,$(GRADE),period)
+
+# Power-up against the sequencer's wait, with a load switch that takes a set time
+# The RTL's deadline is PWR_TIMEOUT x 16 - 5 cycles from the request: 511.96 us at g128 and 568.81 us at base.
+# Power-good rises about 1 us either side of it, some 100 cycles. The delays at g128 are kept off whole
+# half microseconds, which are whole numbers of clk periods and would put power-good on a clk edge.
+SWITCH_EARLY_US_base := 568
+SWITCH_LATE_US_base := 570
+SWITCH_EARLY_US_g128 := 511.1
+SWITCH_LATE_US_g128 := 512.9
+SWITCH_EARLY_US ?= $(SWITCH_EARLY_US_$(GRADE))
+SWITCH_LATE_US ?= $(SWITCH_LATE_US_$(GRADE))
+SWITCH_DIR ?= $(OWN_DIR)/switch_deadline
+SWITCH_RUN = python3 tests/run_sim.py --simulator '$(SIM_FOUR_STATE)' --name "load switch deadline simulation $(1)" \
+  --seed $(SEED) --top switch_deadline_tb --bench tests/switch_deadline_tb.sv --netlist $(TOP_FILES) \
+  --work $(SWITCH_DIR)/$(1) --pass-line "load switch deadline simulation PASS" \
+  +period_ns=$(call grade_figure,$(GRADE),period) +switch_on_us=$(2) +expect=$(3) >$(SWITCH_DIR)/$(1).out 2>&1
+
+sim-switch-deadline:
+	@echo "load switch deadline simulation: grade $(GRADE), power-good at $(SWITCH_EARLY_US) and $(SWITCH_LATE_US) us"
+	@test -n "$(call grade_figure,$(GRADE),period)" || { echo "load switch deadline simulation FAIL: no clk period for grade $(GRADE)"; exit 1; }
+	@test -n "$(SWITCH_EARLY_US)" && test -n "$(SWITCH_LATE_US)" \
+	  || { echo "load switch deadline simulation FAIL: no switch delays for grade $(GRADE)"; exit 1; }
+	@mkdir -p $(SWITCH_DIR)
+	@status=0; \
+	$(call SWITCH_RUN,early,$(SWITCH_EARLY_US),up) & $(call SWITCH_RUN,late,$(SWITCH_LATE_US),timeout) & \
+	for run in 1 2; do wait -n || status=1; done; \
+	for run in early late; do grep -E "^(load switch|FAULT|Error)" $(SWITCH_DIR)/$$run.out || true; done; \
+	if [ $$status = 0 ]; then echo "load switch deadline PASS"; else echo "load switch deadline FAIL"; fi; \
+	exit $$status
 
 # Both resets from an unknown start
 sim-reset: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
@@ -258,10 +288,14 @@ POWER_THREADS ?= 3
 POWER_MODE_CASE ?= tests/cases/workload.case
 POWER_TOP_NETLIST ?= $(TOP_LAYOUT)/final.v
 POWER_PART_NETLIST ?= $(PART_LAYOUT)/final.v
+# Sign-off runs of the grade, whose parasitics and power figures the modes take
+POWER_SIGNOFF_TOP ?= $(SIGNOFF_TOP_RUN)
+POWER_SIGNOFF_PART ?= $(SIGNOFF_PART_RUN)
 POWER_TOP_SPEF ?= $(firstword $(wildcard $(SIGNOFF_TOP_RUN)/parasitics/typ_1p20V_25C.spef) \
   $(BUILD)/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef)
 POWER_PART_SPEF ?= $(firstword $(wildcard $(SIGNOFF_PART_RUN)/parasitics/typ_1p20V_25C.spef) \
   $(BUILD)/signoff/$(PART)/parasitics/typ_1p20V_25C.spef)
+POWER_PERIOD = $(CHECK_PERIOD_NS)
 POWER_SCOPE := power_mode_tb/dut
 POWER_BENCH := tb/organdy_trk_tb_pkg.sv tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
   tests/power_mode_tb.sv
@@ -282,6 +316,7 @@ POWER_LENGTH_shift ?= 400000
 .PHONY: power-modes power-modes-all $(foreach mode,$(POWER_MODES),power-mode-$(mode))
 
 power-modes:
+	@echo "power modes: grade $(GRADE), clk $(POWER_PERIOD) ns, results in $(POWER_DIR)"
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory power-modes-all THREADS=$(POWER_THREADS) || status=1; \
 	echo "power modes: $$(( $$(date +%s) - start )) s in all, $(POWER_THREADS) threads"; \
@@ -296,16 +331,17 @@ power-modes-all:
 	  echo "--- power mode $$mode: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "=== power by mode and rail"; \
-	python3 tests/power_table.py --dir $(POWER_DIR) --modes $(POWER_MODES) \
-	  --signoff-top $(SIGNOFF_TOP_RUN)/report.json --signoff-part $(SIGNOFF_PART_RUN)/report.json \
+	python3 tests/power_table.py --dir $(POWER_DIR) --modes $(POWER_MODES) --period-ns $(POWER_PERIOD) \
+	  --signoff-top $(POWER_SIGNOFF_TOP)/report.json --signoff-part $(POWER_SIGNOFF_PART)/report.json \
 	  || status=1; \
 	exit $$status
 
 # One mode: simulation with its activity, the activity moved onto the cell pins, then power by rail
 define power_mode
 power-mode-$(1):
-	@echo "power mode $(1): top $(POWER_TOP_NETLIST), partition $(POWER_PART_NETLIST)"
+	@echo "power mode $(1): grade $(GRADE), top $(POWER_TOP_NETLIST), partition $(POWER_PART_NETLIST)"
 	@rm -rf $(POWER_DIR)/$(1) && mkdir -p $(POWER_DIR)/$(1)
+	@test -n "$(POWER_PERIOD)" || { echo "power mode $(1) FAIL: no clk period for grade $(GRADE)"; exit 1; }
 	@missing=0; \
 	for file in $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) $(POWER_TOP_SPEF) $(POWER_PART_SPEF) $(POWER_SDC_$(1)) \
 	  $(POWER_MODE_CASE); do \
@@ -317,7 +353,7 @@ power-mode-$(1):
 	  --work $(POWER_DIR)/$(1) --pass-line "power mode simulation $(1) PASS" \
 	  --activity $(POWER_DIR)/$(1)/nets.saif --activity-scope $(subst /,.,$(POWER_SCOPE)) \
 	  --activity-from-ns $(POWER_FROM_$(1)) +mode=$(1) +case=$(POWER_MODE_CASE) +window_from_ns=$(POWER_FROM_$(1)) \
-	  $(if $(POWER_LENGTH_$(1)),+window_ns=$(POWER_LENGTH_$(1)))
+	  $(if $(POWER_LENGTH_$(1)),+window_ns=$(POWER_LENGTH_$(1))) +period_ns=$(POWER_PERIOD)
 	@python3 tests/saif_pins.py $(POWER_DIR)/$(1)/nets.saif --top $(POWER_TOP_NETLIST) --part $(POWER_PART_NETLIST) \
 	  --scope $(POWER_SCOPE) -o $(POWER_DIR)/$(1)/pins.saif
 	@status=0; \
@@ -434,6 +470,8 @@ own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR
 	  CHECK_TOP_NETLIST=$(BAD_DIR)/clamp_bypassed.v OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "power-cycle simulation, partition clocks gated outside UP" sim-power-cycle \
 	  CHECK_TOP_NETLIST=$(BAD_DIR)/clock_gated.v OWN_DIR=$(BAD_DIR)/run; \
+	expect_failure "load switch deadline, power-up expected of a switch slower than the deadline" sim-switch-deadline \
+	  SWITCH_EARLY_US=$(SWITCH_LATE_US) SWITCH_DIR=$(BAD_DIR)/run/switch_deadline; \
 	expect_failure "reset simulation, one reset removed" sim-reset CHECK_TOP_NETLIST=$(BAD_DIR)/reset_removed.v \
 	  OWN_DIR=$(BAD_DIR)/run; \
 	expect_failure "scan shift, one link broken" sim-scan CHECK_TOP_NETLIST=$(BAD_DIR)/chain_broken.v \
