@@ -28,8 +28,10 @@ VIEWS_TOP_SUPPLIES := VDD=TopMetal2,VDD_TRK=TopMetal2,VSS=TopMetal2
 views_comma := ,
 views_space := $(subst ,, )
 views_list = $(subst $(views_space),$(views_comma),$(strip $(1)))
+# Each mode's constraints at every grade, the base grade's without a suffix
+views_grade_modes = $(foreach grade,$(GRADES),$(foreach mode,$(1),$(mode)$(if $(filter base,$(grade)),,_$(grade))))
 views_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .pg.v .upf _spares.csv $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib \
-  _$(corner).spef) $(foreach mode,$(2),_$(mode).sdc))
+  _$(corner).spef) $(foreach mode,$(call views_grade_modes,$(2)),_$(mode).sdc))
 VIEWS_PART_FILES := $(call views_files,$(PART),$(VIEWS_PART_MODES))
 VIEWS_TOP_FILES := $(call views_files,$(TOP),$(VIEWS_TOP_MODES))
 signoff_spef = $(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
@@ -44,13 +46,13 @@ $(VIEWS_PART_DIR)/inputs.sha256: FORCE
 	  $(addprefix $(VIEWS_PART_LAYOUT)/,final.odb final.gds final.def $(PART).lef) \
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PART_LAYOUT)/$(PART)_$(PART_VIEW_SUFFIX_$(corner)).lib \
 	    $(call signoff_spef,$(VIEWS_PART_SIGNOFF),$(corner))) \
-	  constraints/$(PART) flow/views flow/settings.tcl
+	  constraints/$(PART) constraints/grades.tcl flow/views flow/settings.tcl
 
 $(VIEWS_TOP_DIR)/inputs.sha256: FORCE
 	@scripts/stamp $@ --text "$(TOOL_VERSIONS) $(VIEWS_TOP_LAYOUT) $(VIEWS_TOP_SIGNOFF)" \
 	  $(addprefix $(VIEWS_TOP_LAYOUT)/,final.odb final.gds final.def) \
 	  $(foreach corner,$(VIEWS_CORNERS),$(call signoff_spef,$(VIEWS_TOP_SIGNOFF),$(corner))) \
-	  constraints/$(TOP) flow/views flow/settings.tcl
+	  constraints/$(TOP) constraints/grades.tcl flow/views flow/settings.tcl
 
 # Views that every level gets alike: level, layout, sign-off run
 define views_level
@@ -87,15 +89,21 @@ $(VIEWS_DIR)/$(1)/$(1)_spares.csv: $(VIEWS_DIR)/$(1)/inputs.sha256 scripts/spare
 $(VIEWS_DIR)/$(1)/$(1).upf: $(VIEWS_DIR)/$(1)/layout.done
 	@cp upf/$(1).upf $$@
 
-# Write each mode's constraints flat, at all corners at once
-$(VIEWS_DIR)/$(1)/$(1)_%.sdc: $(VIEWS_DIR)/$(1)/inputs.sha256 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) \
+# Write each mode's constraints flat, at all corners at once, at the base grade and at 128 MHz
+$(call views_sdc_rule,$(1),$(2),,base)
+$(call views_sdc_rule,$(1),$(2),_g128,g128)
+endef
+
+# One grade's constraints of a level: level, layout, file suffix, grade
+define views_sdc_rule
+$(VIEWS_DIR)/$(1)/$(1)_%$(3).sdc: $(VIEWS_DIR)/$(1)/inputs.sha256 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) \
   $(if $(filter $(TOP),$(1)),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PART_DIR)/$(PART)_$(corner).lib))
-	@echo "views: $(1) constraints, $$* mode"
-	@DB=$(2)/final.odb SDC=constraints/$(1)/$$*.sdc OUT=$$@ \
+	@echo "views: $(1) constraints, $$* mode, grade $(4)"
+	@DB=$(2)/final.odb SDC=constraints/$(1)/$$*.sdc OUT=$$@ TRK_GRADE=$(4) \
 	  $(foreach corner,$(VIEWS_CORNERS),SPEF_$(corner)=$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef \
 	    BLOCK_LIB_$(corner)=$(if $(filter $(TOP),$(1)),$(VIEWS_PART_DIR)/$(PART)_$(corner).lib)) \
-	  $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/constraints_$$*.log flow/views/constraints.tcl >/dev/null \
-	  || { tail -n 20 $(VIEWS_DIR)/$(1)/constraints_$$*.log; exit 1; }
+	  $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/constraints_$$*$(3).log flow/views/constraints.tcl >/dev/null \
+	  || { tail -n 20 $(VIEWS_DIR)/$(1)/constraints_$$*$(3).log; exit 1; }
 endef
 
 $(eval $(call views_level,$(PART),$(VIEWS_PART_LAYOUT),$(VIEWS_PART_SIGNOFF)))
@@ -128,7 +136,7 @@ $(VIEWS_TOP_DIR)/model_sdc/func.sdc: $(VIEWS_TOP_DIR)/inputs.sha256
 # Write the top's timing model one corner a session, with the partition's view of that corner
 $(VIEWS_TOP_DIR)/$(TOP)_%.lib: $(VIEWS_TOP_DIR)/model_sdc/func.sdc $(VIEWS_TOP_DIR)/$(TOP)_%.spef $(VIEWS_PART_DIR)/$(PART)_%.lib
 	@echo "views: $(TOP) timing, $* corner"
-	@LEVEL=$(TOP) CORNER=$* DB=$(VIEWS_TOP_LAYOUT)/final.odb BLOCK_LIBS=$(VIEWS_PART_DIR)/$(PART)_$*.lib \
+	@LEVEL=$(TOP) CORNER=$* DB=$(VIEWS_TOP_LAYOUT)/final.odb BLOCK_LIBS=$(VIEWS_PART_DIR)/$(PART)_$*.lib TRK_GRADE=$(FLOW_GRADE) \
 	  SPEF=$(VIEWS_TOP_DIR)/$(TOP)_$*.spef SDC="$(addprefix $(VIEWS_TOP_DIR)/model_sdc/,func.sdc flow.sdc)" \
 	  LIBRARY=$(TOP)_$* OUT=$@ $(PNR_RUN) -log $(VIEWS_TOP_DIR)/timing_$*.log flow/views/timing.tcl >/dev/null \
 	  || { tail -n 20 $(VIEWS_TOP_DIR)/timing_$*.log; exit 1; }
@@ -141,5 +149,5 @@ views: $(VIEWS_PART_FILES) $(VIEWS_TOP_FILES)
 # Expected views of both levels, each present and well formed
 check-views:
 	@python3 tests/check_views.py --dir $(VIEWS_DIR) --corners $(call views_list,$(VIEWS_CORNERS)) \
-	  $(PART):$(call views_list,$(VIEWS_PART_MODES)):$(VIEWS_PART_SUPPLIES) \
-	  $(TOP):$(call views_list,$(VIEWS_TOP_MODES)):$(VIEWS_TOP_SUPPLIES)
+	  $(PART):$(call views_list,$(call views_grade_modes,$(VIEWS_PART_MODES))):$(VIEWS_PART_SUPPLIES) \
+	  $(TOP):$(call views_list,$(call views_grade_modes,$(VIEWS_TOP_MODES))):$(VIEWS_TOP_SUPPLIES)
