@@ -59,11 +59,14 @@ sdc = ["constraints/organdy_trk/shift.sdc"]
 vars = { TRK_GRADE = "base" }
 
 # Partitions and their SRAMs
+# The partition is judged by its base-grade run: its 128 MHz run has the same
+# GDS and RTL, and would give the block the faster grade's power.
 [[macro]]
 name = "trk_part"
 lef = "$part_views/trk_part.lef"
 gds = "$part_views/final.gds"
 lib = { slow = "$part_slow_lib", typical = "$part_typical_lib", fast = "$part_fast_lib" }
+report = "build/signoff/trk_part/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
