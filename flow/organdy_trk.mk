@@ -94,9 +94,13 @@ report-scan-enable: $(PART_FINAL_DEF) $(TOP_FINAL_DEF)
 
 # Static drop of each rail at both levels from the sign-off runs' voltage files, the top's drop
 # maps, and the current through each of the top's supply taps, for the record
+# The partitions are drawn at the size of their abstract.
+PART_SIZE = $(shell awk '$$1 == "SIZE" { print $$2 "x" $$4; exit }' $(PART_FINAL_DIR)/$(PART).lef)
+
 ir-figures:
+	@test -n "$(PART_SIZE)" || { echo "ir figures: no SIZE in $(PART_FINAL_DIR)/$(PART).lef"; exit 1; }
 	@python3 scripts/ir_figures.py $(PART)=$(PART_SIGNOFF) $(TOP)=$(TOP_SIGNOFF) --map-level $(TOP) \
-	  --die 4200x2100 --map-dir doc/images --block $(PART)=1091.04x892.08 --def $(TOP_FINAL_DEF)
+	  --die 4200x2100 --map-dir doc/images --block $(PART)=$(PART_SIZE) --def $(TOP_FINAL_DEF)
 	@python3 scripts/tap_currents.py $(TOP_SIGNOFF)/ir $(TOP_FINAL_DEF) --lef $(TECH_LEF)
 
 # Power of the top's clk tree at sign-off's power corner, from its per-instance table and the
