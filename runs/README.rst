@@ -313,6 +313,44 @@ that of the cells and macros, in um^2.
      - 0
      - 0
      - 454,280
+   * - `grade_128 <grade_128.rst>`_
+     - ``trk_part``
+     - release 1.5's layout at 128 MHz, ``--only timing``
+     - +0.287
+     - 0.0
+     - +0.068 (fast)
+     - 0
+     - not run
+     - 297,961
+   * - `grade_128 <grade_128.rst>`_
+     - ``organdy_trk``
+     - the same layout at 128 MHz, ``--only timing``; flat -0.093
+     - +0.229
+     - 0.0
+     - +0.114 (fast)
+     - 0
+     - not run
+     - 454,280
+   * - `grade_128 <grade_128.rst>`_
+     - ``trk_part``
+     - clean build and release runs of release 1.6 (``23d3851``), laid out
+       at 128 MHz; base grade / 128 MHz
+     - +1.220 / +0.353
+     - 0.0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 297,382
+   * - `grade_128 <grade_128.rst>`_
+     - ``organdy_trk``
+     - the same build and release runs; base grade / 128 MHz; flat +0.924 /
+       +0.216
+     - +0.987 / +0.528
+     - 0.0
+     - +0.102 (fast)
+     - 0
+     - 0
+     - 460,774
 
 The record `ir <ir.rst>`_ gives the static drop of every rail at both levels
 for the edge feed of release 1.0 and the taps of releases 1.1, 1.2 and 1.3, and
