@@ -9,20 +9,18 @@ both. Its always-on logic runs on VDD and its partitions on VDD_TRK, which
 an off-chip load switch provides under the block's control.
 Every port is registered inside the block.
 
-Figures that depend on the layout come from the clean build and sign-off
-run of commit ``cb7fb31`` (``make signoff``, recorded in ``runs/signoff.csv``
-and in the records ``power``, ``power_modes`` and ``decap`` of ``runs/``),
-and each names the report that gave it; a figure that an earlier release
-gave says so. That commit is release 1.5, which carries the weight hold
-(``WHOLD``) in its RTL, stops idle register banks with clock gates and
-fills both levels with decap cells. The pins are unchanged. The partition
-is 0.48 um narrower than in release 1.4, and the supply taps moved with the
-partitions' inner edges (section Supplies).
-
-Release 1.6 signs one layout off at both speed grades. Its timing, power
-and other figures at both grades are in the README's status table
-(*Organdy-TRK*, section Status). The figures on this page that depend on
-the layout are release 1.5's, at the base grade.
+Figures that depend on the layout come from the clean build and release
+runs of commit ``23d3851`` (``make signoff`` with ``--release``, recorded in
+``runs/signoff.csv`` and in the record ``grade_128`` of ``runs/``), and each
+names the report that gave it; a figure that an earlier release gave says
+so. That commit is release 1.6, which signs one layout off at both speed
+grades. It carries release 1.5's RTL, so the weight hold (``WHOLD``), the
+clock gates and the decap cells are as before, but both levels were laid
+out again for 128 MHz. The signal pins are unchanged. The partition is
+4.80 um wider than in release 1.5, because its width follows its cell area,
+and the supply taps moved with the partitions' edges (section Supplies).
+The README's status table (*Organdy-TRK*, section Status) gives every
+figure at both grades beside release 1.5's.
 
 Speed grades
 ------------
@@ -204,33 +202,35 @@ how far from it the registers behind ports lie, with the 5% derates.
      - Registers behind ports, farthest from the mean (ns)
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 1.771
-     - 0.094
+     - 1.796
+     - 0.168
    * - ``clk``
      - typical, 1.20 V, 25 C
-     - 1.120
-     - 0.051
+     - 1.132
+     - 0.105
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 0.750
-     - 0.032
+     - 0.757
+     - 0.079
    * - ``pclk``
      - slow
-     - 0.948
-     - 0.029
+     - 0.822
+     - 0.034
    * - ``pclk``
      - typical
-     - 0.602
-     - 0.013
+     - 0.523
+     - 0.016
    * - ``pclk``
      - fast
-     - 0.413
-     - 0.010
+     - 0.359
+     - 0.009
 
-Both columns come from the clocks check of the top's sign-off run of
-release 1.5, in ``func``. Release 1.4 had a ``clk`` mean of 1.783 ns at the
-slow corner, with the registers behind ports within 0.115 ns of it, so your
-tree moves by 0.012 ns at most.
+Both columns come from the clocks check of the top's release run of
+release 1.6 in ``func``, and are the same at both grades, since the grades
+share the layout. Release 1.5 had a ``clk`` mean of 1.771 ns at the slow
+corner (typical 1.120, fast 0.750 ns), with the registers behind ports
+within 0.094 ns of it, so your tree moves by 0.025 ns at most. The ``pclk``
+means fell by 0.05 to 0.13 ns.
 
 Since release 1.2 the block distributes ``clk`` over a designed trunk from
 the pin, whose branches to the partitions, the spine's registers and clock
@@ -421,28 +421,31 @@ width; the block holds nothing of yours within 5 um of a pin's sides.
      - At 1.25 times (mA)
      - Density at 1.25 times (mA/um)
    * - VDD
-     - 1,610.64 and 2,589.36, the spine's quarter points
+     - 1,613.04 and 2,586.96, the spine's quarter points
      - 10
-     - 3.35 to 3.58
-     - 4.47 at most
-     - 0.45
+     - 3.47 to 3.65 (128 MHz: 3.84 to 4.05)
+     - 4.57 at most (5.06)
+     - 0.46 (0.51)
    * - VDD_TRK
-     - 575.76 and 3,624.24, over the partitions' middles
+     - 578.16 and 3,621.84, over the partitions' middles
      - 12
-     - 3.41 to 3.43
-     - 4.29 at most
-     - 0.36
+     - 3.43 to 3.46 (3.81 to 3.84)
+     - 4.32 at most (4.79)
+     - 0.36 (0.40)
    * - VSS
-     - 1,121.28 and 3,078.72, the partitions' inner edges
+     - 1,126.08 and 3,073.92, the partitions' inner edges
      - 20
-     - 6.80 to 6.99
-     - 8.74 at most
-     - 0.44
+     - 6.87 to 7.13 (7.63 to 7.91)
+     - 8.91 at most (9.88)
+     - 0.45 (0.49)
 
 The kit's DC limit for TopMetal2 is 16 mA/um of width, so the widest share
-uses 3% of it. A tap's current is release 1.5's sign-off run's solution
-through the pin's inner end (``scripts/tap_currents.py``, part of ``make
-ir-figures``); the four taps of a rail share its current within 7%. Inside the block each
+uses 3% of it. A tap's current is release 1.6's release run's solution at
+the base grade, and in brackets at 128 MHz, through the pin's inner end
+(``scripts/tap_currents.py``, part of ``make ir-figures``); the four taps
+of a rail share its current within 7%. Against release 1.5 the VDD and
+VDD_TRK taps moved 2.40 um and the VSS taps 4.80 um towards the block's
+centre line, with the partitions' inner edges. Inside the block each
 tap is a stub of its rail from the rail's outermost TopMetal2 strap; the
 straps run east to west inside the core, in groups of VDD_TRK, VSS and VDD
 every 78 um, and the other rails' straps are opened around each stub.
@@ -467,26 +470,46 @@ the testbench (``test=workload``) at the typical corner. There each supply is
      - Power
      - Current
      - Source
-   * - VDD
+   * - VDD, base grade
      - the top's always-on logic
-     - 16.84 mW
-     - 14.0 mA
-     - the top's sign-off run: 33.27 mW in all, less the partitions' 16.43 mW
-   * - VDD_TRK
+     - 17.27 mW
+     - 14.4 mA
+     - the top's release run: 33.80 mW in all, less the partitions' 16.52 mW
+   * - VDD_TRK, base grade
      - the four partitions
-     - 16.43 mW
-     - 13.7 mA
-     - the partition's sign-off run, 4.11 mW for each copy (its SRAMs
+     - 16.52 mW
+     - 13.8 mA
+     - the partition's release run, 4.131 mW for each copy (its SRAMs
        2.18 mW of it)
-   * - VSS
+   * - VSS, base grade
      - both rails' return
-     - 33.27 mW
-     - 27.7 mA
+     - 33.80 mW
+     - 28.2 mA
+     - the sum of VDD and VDD_TRK
+   * - VDD, 128 MHz
+     - the top's always-on logic
+     - 19.12 mW
+     - 15.9 mA
+     - the top's release run at the grade: 37.47 mW in all, less the
+       partitions' 18.35 mW
+   * - VDD_TRK, 128 MHz
+     - the four partitions
+     - 18.35 mW
+     - 15.3 mA
+     - the partition's release run at the grade, 4.587 mW for each copy
+       (its SRAMs 2.42 mW of it)
+   * - VSS, 128 MHz
+     - both rails' return
+     - 37.47 mW
+     - 31.2 mA
      - the sum of VDD and VDD_TRK
 
-These are release 1.5's figures at the base grade, 13% below release 1.4's
-38.36 mW (record ``power`` in ``runs/``). Release 1.6's power at both grades
-is in the README's status table.
+The energy of the workload is nearly the same at both grades (61,940 and
+61,798 nJ), so the power follows the clock: the 128 MHz figure is the base
+grade's times 1.109, against 128/115.2 = 1.111, the leakage being the same.
+Release 1.5 drew 33.27 mW at the base grade (record ``power`` in ``runs/``);
+the layout for 128 MHz adds 0.53 mW there, mostly in the top's clock
+buffers.
 
 The static drop of each rail at this workload and at 1.25 times it is
 recorded in ``runs/`` (record ``ir``).
@@ -495,38 +518,41 @@ For the other modes ``make power-modes`` simulates the final netlists and
 sums each cell's power by rail at the typical corner. In ``trk_off`` the
 partitions are off, so VDD_TRK draws nothing, while the samples, estimates
 and the transmit bus keep running as in the workload. The figures below are
-from release 1.5's layout (record ``power_modes`` in ``runs/``).
+from release 1.6's build at both grades (``make power-modes`` and ``make
+power-modes GRADE=g128``, run by ``make signoff``).
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - VDD (mW)
-     - VDD_TRK (mW)
-     - Scaled to sign-off's timer, total (mW)
+     - VDD (mW), base / 128 MHz
+     - VDD_TRK (mW), base / 128 MHz
+     - Scaled to sign-off's timer, total (mW), base / 128 MHz
    * - ``func``, the workload
-     - 16.84 (sign-off)
-     - 16.43 (sign-off)
-     - 33.27 (sign-off)
+     - 17.27 / 19.12 (sign-off)
+     - 16.52 / 18.35 (sign-off)
+     - 33.80 / 37.47 (sign-off)
    * - ``trk_off``, workload traffic
-     - 14.93
+     - 15.36 / 17.01
      - 0
-     - 16.8
+     - 17.2 / 19.1
    * - ``trk_off``, no traffic
-     - 5.88
+     - 6.37 / 7.02
      - 0
-     - 6.9
+     - 7.4 / 8.1
    * - ``shift``, both clocks at 40 ns, random scan data
-     - 12.50
-     - 27.23
-     - 46.9
+     - 12.56
+     - 27.43
+     - 47.2
 
-The same method gives 30.28 mW for the ``func`` workload, 9% below
-sign-off's 33.27 mW for the same layout, because its timer gives the flops'
-internal power at 65% of sign-off's (5.65 against 8.64 mW). The last column
-scales that part of each mode by 1.53, and it is the figure to budget with.
-Note that ``shift`` draws more than ``func``, so size the tester's supply
-for it. The modes' figures are release 1.5's at the base grade.
+The same method gives 30.81 mW for the ``func`` workload at the base grade
+and 34.16 mW at 128 MHz, 8.8% below sign-off's figures for the same
+layout, because its timer gives the flops' internal power at 65% of
+sign-off's (5.65 against 8.64 mW at the base grade). The last column scales
+that part of each mode by 1.53, and it is the figure to budget with. Note
+that ``shift`` draws more than ``func``, and the same at both grades since
+the tester's clock is, so size the tester's supply for it. Release 1.5 gave
+14.93, 5.88 and 39.73 mW unscaled for ``trk_off``, idle and ``shift``.
 
 Resets
 ------
@@ -693,9 +719,11 @@ grades, and keep it low until the rail has settled again.
 Weights are held in every power state. Estimates that arrive while the
 partitions are not up are dropped and counted in ``HDR_DROP_OFF``.
 
-From release 1.5 each partition's rows hold the kit's decap cells, 1.09 nF
-a partition and 4.35 nF on VDD_TRK in all (record ``decap`` in ``runs/``).
-The switch charges them with the rail at every power-up, 5.2 nC at 1.2 V,
+From release 1.5 each partition's rows hold the kit's decap cells. In
+release 1.6 they are 32,812 cells, 1.10 nF a partition and 4.40 nF on
+VDD_TRK in all (per-cell capacitance from the record ``decap`` in
+``runs/``). The switch charges them with the rail at every power-up, 5.3 nC
+at 1.2 V,
 so size its ramp for that charge beside the partitions' own current. The
 block's inrush current was not analysed.
 
