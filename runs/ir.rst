@@ -456,7 +456,73 @@ The taps carry VDD 3.35 to 3.58 mA (13.85 mA in all), VDD_TRK 3.41 to 3.43
 mA (13.70 mA), VSS 6.80 to 6.99 mA (27.55 mA), at most 0.45 mA/um at 1.25
 times the power.
 
-The maps below are those of release 1.5. They show the worst drop in each
+Release 1.6
+-----------
+
+Release 1.6 (commit ``23d3851``) lays both levels out again for 128 MHz and
+signs the layout off at both grades. The partition is 4.80 um wider, and
+the taps moved with the partitions' edges (VDD and VDD_TRK 2.40 um, VSS
+4.80 um), still under the sign-off sources. From the release build's runs
+(``make ir-figures``, and the same scripts on the 128 MHz runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Base grade, drop (mV, %)
+     - At 1.25 times (mV)
+     - 128 MHz, drop (mV, %)
+     - At 1.25 times (mV)
+   * - ``trk_part``
+     - VDD_TRK
+     - 0.391, 0.033
+     - 0.489
+     - 0.434, 0.036
+     - 0.543
+   * - ``trk_part``
+     - VSS
+     - 0.285, 0.024
+     - 0.356
+     - 0.316, 0.026
+     - 0.395
+   * - ``organdy_trk``
+     - VDD
+     - 4.602, 0.384
+     - 5.752
+     - 5.109, 0.426
+     - 6.386
+   * - ``organdy_trk``
+     - VDD_TRK
+     - 0.460, 0.038
+     - 0.575
+     - 0.511, 0.043
+     - 0.639
+   * - ``organdy_trk``
+     - VSS
+     - 4.094, 0.341
+     - 5.118
+     - 4.547, 0.379
+     - 5.684
+   * - both levels
+     - VSS
+     - 4.379, 0.365
+     - 5.474
+     - 4.863, 0.405
+     - 6.079
+   * - both levels
+     - VDD_TRK
+     - 0.851, 0.071
+     - 1.064
+     - 0.945, 0.079
+     - 1.181
+
+The worst sum of both levels is 5.75 mV at 1.25 times the power at the base
+grade and 6.39 mV at 128 MHz (VDD at the top alone, in the channel's west
+mouth), against 24 mV. The taps carry at most 0.46 mA/um at 1.25 times the
+power at the base grade and 0.51 mA/um at 128 MHz.
+
+The maps below are those of release 1.6 at the base grade. They show the worst drop in each
 10 um bin of the top, from dark blue at none to red at the rail's worst. Grey bins hold no cell. The VDD_TRK
 and VSS maps carry each partition's own drop, placed in each of the four
 instances with its orientation, on top of the top's drop at that
