@@ -23,24 +23,44 @@ TRK_GRADE := $(FLOW_GRADE)
 export TRK_GRADE
 grade_figure = $(shell printf 'source constraints/grades.tcl\nputs [dict get [::trk_grade::figures $(1)] $(2)]\n' | tclsh)
 
-# Sign-off flags by grade: a grade left open runs without --release
+# Outlines of the top, whose given figures stand in flow/outlines.tcl: the base outline and the
+# compact derivative, each around the same partitions. OUTLINE names the one that the top's
+# layout, checks and views work on; each has its own layout and sign-off folders.
+OUTLINES := organdy_trk organdy_trk_compact
+OUTLINE ?= organdy_trk
+TRK_OUTLINE := $(OUTLINE)
+export TRK_OUTLINE
+outline_figure = $(shell printf 'source flow/outlines.tcl\nputs [::trk_outline::figure %s %s]\n' $(1) $(2) | tclsh)
+# The speed grade that the outline is laid out at, and the grades that sign-off judges it at
+TOP_LAYOUT_GRADE := $(call outline_figure,$(OUTLINE),grade)
+TOP_GRADES := $(call outline_figure,$(OUTLINE),grades)
+ifeq ($(and $(filter $(OUTLINE),$(OUTLINES)),$(TOP_LAYOUT_GRADE),$(TOP_GRADES)),)
+$(error OUTLINE=$(OUTLINE) names no outline of flow/outlines.tcl, one of $(OUTLINES))
+endif
+
+# Sign-off flags by grade: a grade left open runs without --release; the derivative's flags
 SIGNOFF_FLAGS_base ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_g128 ?= $(SIGNOFF_FLAGS)
-SIGNOFF_TOP_THREADS ?= 7
+SIGNOFF_FLAGS_compact ?= $(SIGNOFF_FLAGS)
+SIGNOFF_TOP_THREADS ?= 5
 
-# Run one level's configurations of every grade side by side, each to its own folder and log: level, threads
-# The base grade's configuration has the level's name, another grade's adds _GRADE.
-grade_config = $(1)$(if $(filter base,$(2)),,_$(2))
-define signoff_grades
+# Run configurations side by side, each to its own folder and log: configurations, threads each
+define signoff_configs
 mkdir -p $(BUILD)/signoff; status=0; \
-$(foreach grade,$(GRADES),$(SIGNOFF) run signoff/$(call grade_config,$(1),$(grade)).toml -j $(2) $(SIGNOFF_FLAGS_$(grade)) \
-  --out $(BUILD)/signoff/$(call grade_config,$(1),$(grade)) >$(BUILD)/signoff/$(call grade_config,$(1),$(grade)).log 2>&1 &) \
-for grade in $(GRADES); do wait -n || status=1; done; \
-for config in $(foreach grade,$(GRADES),$(call grade_config,$(1),$(grade))); do \
+$(foreach config,$(1),$(SIGNOFF) run signoff/$(config).toml -j $(2) $(call config_flags,$(config)) \
+  --out $(BUILD)/signoff/$(config) >$(BUILD)/signoff/$(config).log 2>&1 &) \
+for config in $(1); do wait -n || status=1; done; \
+for config in $(1); do \
   echo "=== sign-off $$config"; cat $(BUILD)/signoff/$$config.log; \
 done; \
 exit $$status
 endef
+
+# One level's configurations of every grade: level, grades. The base grade's configuration has
+# the level's name, another grade's adds _GRADE; the compact outline's flags are its own.
+grade_config = $(1)$(if $(filter base,$(2)),,_$(2))
+grade_configs = $(foreach grade,$(2),$(call grade_config,$(1),$(grade)))
+config_flags = $(if $(filter organdy_trk_compact,$(1)),$(SIGNOFF_FLAGS_compact),$(SIGNOFF_FLAGS_$(or $(filter g128,$(lastword $(subst _, ,$(1)))),base)))
 
 # Kit views at the slow corner
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -70,7 +90,7 @@ PART_NETLIST := $(SYNTH_DIR)/$(PART)/synth.v
 
 # Physical flow, whose scripts stand in flow/
 PART_PLACED := $(PNR_DIR)/$(PART)/5_place.def
-TOP_PLACED := $(PNR_DIR)/$(TOP)/5_place.def
+TOP_PLACED := $(PNR_DIR)/$(OUTLINE)/5_place.def
 PART_VIEWS := $(PNR_DIR)/$(PART)/$(PART).lef $(PNR_DIR)/$(PART)/$(PART)_slow.lib
 
 .PHONY: all synth-part synth-top cells taps lint bench place-part place-top check-placed check-floorplan check-floorplan-top \
@@ -152,27 +172,34 @@ lint: $(BUILD)/lint/cells.v
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only design,bench --out $(BUILD)/bench/$(TOP)
 
-# Placement of one level: name, netlist, views of the level below
+# Placement of one layout: folder, design, netlist, views of the level below, grade
+# A top outline's layout has the outline's folder and the top's scripts and constraints.
 define place_level
-$(PNR_DIR)/$(1)/inputs.sha256: FORCE $(2) $(3)
-	@scripts/stamp $$@ --text "$$(TOOL_VERSIONS) $(FLOW_GRADE) $(LIBERTY) $(LEF)" $(2) $$(wildcard constraints/$(1)/*.sdc) \
-	  constraints/grades.tcl \
-	  $$(wildcard flow/*.tcl flow/$(1)/*.tcl) $(3)
+$(PNR_DIR)/$(1)/inputs.sha256: FORCE $(3) $(4)
+	@scripts/stamp $$@ --text "$$(TOOL_VERSIONS) $(5) $(LIBERTY) $(LEF)$(if $(filter-out $(1),$(2)), $(1))" $(3) \
+	  $$(wildcard constraints/$(2)/*.sdc) constraints/grades.tcl \
+	  $$(wildcard flow/*.tcl flow/$(2)/*.tcl) $(4)
 
-$(PNR_DIR)/$(1)/place.done: $(PNR_DIR)/$(1)/inputs.sha256 $(2)
+$(PNR_DIR)/$(1)/place.done: $(PNR_DIR)/$(1)/inputs.sha256 $(3)
 	@echo "placement: $(1)"
 	@rm -f $$@ && mkdir -p $$(@D)
-	@NETLIST=$(2) SDC=constraints/$(1)/func.sdc OUT=$$(@D) PART_LEF=$(word 1,$(PART_VIEWS)) \
-	  PART_LIB=$(word 2,$(PART_VIEWS)) $(PNR_RUN) -log $$(@D)/place.log flow/$(1)/run_place.tcl >/dev/null \
+	@NETLIST=$(3) SDC=constraints/$(2)/func.sdc OUT=$$(@D) PART_LEF=$$(PART_LEF_FOR_TOP) \
+	  PART_LIB=$$(PART_LIB_FOR_TOP) TRK_GRADE=$(5) $(PNR_RUN) -log $$(@D)/place.log flow/$(2)/run_place.tcl >/dev/null \
 	  || { tail -n 30 $$(@D)/place.log; exit 1; }
 	@date -u >$$@
 endef
 
-$(eval $(call place_level,$(PART),$(PART_NETLIST),))
-$(eval $(call place_level,$(TOP),$(TOP_NETLIST),$(PART_VIEWS)))
+# The top places against the partition's routed views, or those given, such as the placed
+# partition's in continuous integration
+PART_LEF_FOR_TOP ?= $(word 1,$(PART_VIEWS))
+PART_LIB_FOR_TOP ?= $(word 2,$(PART_VIEWS))
+TOP_PLACE_VIEWS := $(if $(filter command line,$(origin PART_LEF_FOR_TOP)),$(PART_LEF_FOR_TOP) $(PART_LIB_FOR_TOP),$(PART_VIEWS))
+
+$(eval $(call place_level,$(PART),$(PART),$(PART_NETLIST),,$(FLOW_GRADE)))
+$(eval $(call place_level,$(OUTLINE),$(TOP),$(TOP_NETLIST),$(TOP_PLACE_VIEWS),$(TOP_LAYOUT_GRADE)))
 
 place-part: $(PNR_DIR)/$(PART)/place.done
-place-top: $(PNR_DIR)/$(TOP)/place.done
+place-top: $(PNR_DIR)/$(OUTLINE)/place.done
 
 # Netlist of the placed partition, with the buffers that placement added
 PART_PLACED_NETLIST := $(PNR_DIR)/$(PART)/5_place.v
@@ -198,20 +225,21 @@ check-floorplan: $(PNR_DIR)/$(PART)/place.done
 	  >/dev/null || { grep -E "^(FAIL|Error)" $(CHECK_DIR)/$(PART)_floorplan.log; exit 1; }
 	@grep -E "^(NOTE|[0-9]+ passed)" $(CHECK_DIR)/$(PART)_floorplan.log
 
-# Floorplan of the placed top: partitions, channel, port edges and supply taps
+# Floorplan of the placed top: outline, partitions, channel, port edges and supply taps
 TOP_FLOORPLAN_DEF ?= $(TOP_PLACED)
-check-floorplan-top: $(PNR_DIR)/$(TOP)/place.done
-	@echo "floorplan check: $(TOP)"
+TOP_FLOORPLAN_LEF ?= $(PART_LEF_FOR_TOP)
+check-floorplan-top: $(PNR_DIR)/$(OUTLINE)/place.done
+	@echo "floorplan check: $(OUTLINE)"
 	@mkdir -p $(CHECK_DIR)
-	@LEVEL=$(TOP) DEF=$(TOP_FLOORPLAN_DEF) PART_LEF=$(PNR_DIR)/$(PART)/$(PART).lef $(PNR_RUN) \
-	  -log $(CHECK_DIR)/$(TOP)_floorplan.log flow/check_floorplan.tcl \
-	  >/dev/null || { grep -E "^(FAIL|Error)" $(CHECK_DIR)/$(TOP)_floorplan.log; exit 1; }
-	@grep -E "^(NOTE|[0-9]+ passed)" $(CHECK_DIR)/$(TOP)_floorplan.log
+	@LEVEL=$(TOP) DEF=$(TOP_FLOORPLAN_DEF) PART_LEF=$(TOP_FLOORPLAN_LEF) $(PNR_RUN) \
+	  -log $(CHECK_DIR)/$(OUTLINE)_floorplan.log flow/check_floorplan.tcl \
+	  >/dev/null || { grep -E "^(FAIL|Error)" $(CHECK_DIR)/$(OUTLINE)_floorplan.log; exit 1; }
+	@grep -E "^(NOTE|[0-9]+ passed)" $(CHECK_DIR)/$(OUTLINE)_floorplan.log
 
 # Supply sources of the top's configuration against the taps of its layout
-TAPS_CONFIG ?= signoff/$(TOP).toml
+TAPS_CONFIG ?= signoff/$(OUTLINE).toml
 TAPS_DEF ?= $(TOP_PLACED)
-check-taps: $(PNR_DIR)/$(TOP)/place.done
+check-taps: $(PNR_DIR)/$(OUTLINE)/place.done
 	python3 scripts/check_taps.py $(TAPS_CONFIG) $(TAPS_DEF)
 
 # Equivalence of the partition's netlist with its RTL
@@ -278,30 +306,70 @@ FORCE:
 # The metal-only change that eco/ holds, if any: a patch beside eco.mk
 ECO_PATCH := $(wildcard eco/*.patch)
 
-# Every level from its sources to GDS and whole sign-off runs of both grades,
-# one level at a time, the project's own checks on the final netlists (those
-# that read the clock at both grades), and the views. When
-# eco/ holds a change, the ECO of the top, its runs and its own checks come
-# before the views, which are then those of the layout after the ECO.
+# Every level from its sources to GDS and whole sign-off runs, the project's own
+# checks on the final netlists, and the views. The partition's two grades run
+# side by side; then both outlines of the top are laid out side by side, and
+# the base outline's two grades and the derivative are judged side by side.
+# The own checks of each outline run side by side (those that read the clock
+# of the base outline at both grades), each to its log. When eco/ holds a
+# change, the ECO of the base outline, its runs and its own checks come before
+# the views, which are then those of the layout after the ECO.
 signoff:
 	@$(MAKE) --no-print-directory signoff-part
-	@$(MAKE) --no-print-directory signoff-top
+	@$(MAKE) --no-print-directory layouts-top
+	@$(MAKE) --no-print-directory signoff-tops
 ifneq ($(ECO_PATCH),)
 	@$(MAKE) --no-print-directory signoff-eco-part
 	@$(MAKE) --no-print-directory signoff-eco
 endif
-	@$(MAKE) --no-print-directory own-checks
-	@$(MAKE) --no-print-directory own-checks-grade
+	@$(MAKE) --no-print-directory own-checks-outlines
 ifneq ($(ECO_PATCH),)
 	@$(MAKE) --no-print-directory eco-checks
 else
-	@echo "ECO: eco/ holds no change, so no ECO stage runs and the views are the top's own layout's"
+	@echo "ECO: eco/ holds no change, so no ECO stage runs and the views are the base outline's own layout's"
 endif
-	@$(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory views-outlines
 
+# Both outlines' layouts to filled GDS, side by side, each to its log
+layouts-top: $(PART_VIEWS_DONE) $(PNR_DIR)/$(PART)/place.done
+	@mkdir -p $(PNR_DIR)
+	@status=0; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline gds-top >$(PNR_DIR)/$$outline.make.log 2>&1 & \
+	done; \
+	for outline in $(OUTLINES); do wait -n || status=1; done; \
+	for outline in $(OUTLINES); do echo "=== layout $$outline"; cat $(PNR_DIR)/$$outline.make.log; done; \
+	exit $$status
+
+# Every configuration of both outlines, side by side
+TOP_CONFIGS := $(foreach outline,$(OUTLINES),$(call grade_configs,$(outline),$(call outline_figure,$(outline),grades)))
+signoff-tops:
+	@$(call signoff_configs,$(TOP_CONFIGS),$(SIGNOFF_TOP_THREADS))
+
+# Own checks of both outlines side by side, each to its log
+own-checks-outlines:
+	@mkdir -p $(BUILD)
+	@status=0; \
+	for outline in $(OUTLINES); do \
+	  { mine=0; $(MAKE) --no-print-directory OUTLINE=$$outline own-checks || mine=1; \
+	    if [ "$$(printf 'source flow/outlines.tcl\nputs [::trk_outline::figure %s grades]\n' $$outline | tclsh)" != base ]; then \
+	      $(MAKE) --no-print-directory OUTLINE=$$outline own-checks-grade || mine=1; \
+	    fi; exit $$mine; } >$(BUILD)/own_checks_$$outline.log 2>&1 & \
+	done; \
+	for outline in $(OUTLINES); do wait -n || status=1; done; \
+	for outline in $(OUTLINES); do echo "=== own checks $$outline"; cat $(BUILD)/own_checks_$$outline.log; done; \
+	exit $$status
+
+# Views of the partition and of both outlines
+views-outlines:
+	@for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline views || exit 1; done
+
+# The ECO belongs to the base outline; the derivative has no ECO configuration
 ifneq ($(ECO_PATCH),)
+ifeq ($(OUTLINE),$(TOP))
 VIEWS_TOP_LAYOUT ?= $(BUILD)/eco/pnr
 VIEWS_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_eco
+endif
 endif
 
 # Layout after placement, views for integration, and the project's own checks

@@ -214,17 +214,35 @@ proc check_partition {block} {
 
 # Check the top
 proc check_top {block} {
-  global top_aspect top_aspect_tolerance top_part_halo top_channel_min top_max_signal_layer
+  global top_part_halo top_channel_min top_max_signal_layer
   global top_supply_layer top_tap_clearance limits_dir
 
   set die [$block getDieArea]
   set core [$block getCoreArea]
 
-  # Check the aspect ratio
+  # Check the die against the outline's aim: an aspect ratio, or a slot to fit
+  set outline [::trk_outline::name]
+  set figures [::trk_outline::figures $outline]
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  rule aspect [expr {abs($aspect - $top_aspect) <= $top_aspect_tolerance}] \
-    [format "die %.2f x %.2f um is %.3f:1, aim %.2f +- %.2f" [um [$die dx]] [um [$die dy]] $aspect \
-      $top_aspect $top_aspect_tolerance]
+  lassign [dict get $figures aim] aim first second
+  switch $aim {
+    aspect {
+      rule aspect [expr {abs($aspect - $first) <= $second}] \
+        [format "die %.2f x %.2f um is %.3f:1, aim %.2f +- %.2f for %s" [um [$die dx]] [um [$die dy]] $aspect \
+          $first $second $outline]
+    }
+    slot {
+      rule slot [expr {[um [$die dx]] <= $first + 1e-6 && [um [$die dy]] <= $second + 1e-6}] \
+        [format "die %.2f x %.2f um (%.3f:1), slot %.2f x %.2f for %s" [um [$die dx]] [um [$die dy]] $aspect \
+          $first $second $outline]
+    }
+    default {
+      rule aim 0 "$outline has no aim that the check knows: [dict get $figures aim]"
+    }
+  }
+  lassign [dict get $figures die] die_width die_height
+  rule die [expr {abs([um [$die dx]] - $die_width) < 0.005 && abs([um [$die dy]] - $die_height) < 0.005}] \
+    [format "die %.2f x %.2f um, %s's is %.2f x %.2f" [um [$die dx]] [um [$die dy]] $outline $die_width $die_height]
 
   # Check the partitions' corners, orientations and port sides
   set by_name {}
@@ -269,6 +287,9 @@ proc check_top {block} {
   set channel_ly [[$south_west getBBox] yMax]
   set channel_uy [[$north_west getBBox] yMin]
   set channel [um [expr {$channel_uy - $channel_ly}]]
+  set spine [um [expr {$spine_ux - $spine_lx}]]
+  rule spine [expr {abs($spine - [dict get $figures spine]) < 0.005}] \
+    [format "%.2f um between the partition columns, %s's is %.2f" $spine $outline [dict get $figures spine]]
   rule channel [expr {$channel >= $top_channel_min}] \
     [format "%.2f um between the partition rows, at least %.2f wanted" $channel $top_channel_min]
 
@@ -429,7 +450,7 @@ proc check_top {block} {
       $count [expr {$top_part_halo + 40.0}] [lrange $far 0 2]]
 
   # Check the routing layers against the limits
-  set limits [file join $limits_dir organdy_trk.limits.toml]
+  set limits [file join $limits_dir $outline.limits.toml]
   check_layers $block $limits $top_max_signal_layer $top_supply_layer
 }
 
@@ -491,6 +512,7 @@ proc check_chains {block} {
 
 if {[catch {
   source [file join $flow_dir settings.tcl]
+  source [file join $flow_dir outlines.tcl]
   set limits_dir [file join $flow_dir .. signoff]
   set level $::env(LEVEL)
   if {$level ni {trk_part organdy_trk}} {

@@ -36,24 +36,43 @@ proc place_pin_run {pins edge start step layers} {
   }
 }
 
+# Find the start of a run of pins centred on the spine, on the vertical tracks
+# The spine lies between the partition columns, so its centre is the middle of the two inner
+# partition edges.
+proc spine_run_start {count step} {
+  set west [[lindex $::partitions 0] getBBox]
+  set east [[lindex $::partitions 1] getBBox]
+  set centre [expr {([ord::dbu_to_microns [$west xMax]] + [ord::dbu_to_microns [$east xMin]]) / 2.0}]
+  set start [expr {$centre - ($count - 1) * $step / 2.0}]
+  set track [expr {round($start / $::site_width) * $::site_width}]
+  if {abs($track - $start) > 0.001} {
+    error [format "a run of %d pins centred on the spine at x = %.3f um starts off the tracks, at %.3f um" \
+      $count $centre $start]
+  }
+  return $track
+}
+
 # Place the transmit bus in the channel mouths, bit for bit at the same height
 # A tile's tx_out meets its east neighbour's tx_in, so both edges share these heights. Change
 # them only together, and for every tile.
-set tx_bottom 1009.68
+set tx_bottom [dict get $outline tx_bottom]
 set tx_step 0.42
 place_pin_run [ports_matching {tx_in_data* tx_in_valid}] west $tx_bottom $tx_step {Metal3 Metal5}
 place_pin_run [ports_matching {tx_out_data* tx_out_valid}] east $tx_bottom $tx_step {Metal3 Metal5}
 
 # Place the estimate stream above the transmit bus on the east edge
-place_pin_run [ports_matching {est_*}] east 1094.94 0.42 {Metal3 Metal5}
+place_pin_run [ports_matching {est_*}] east [dict get $outline est_bottom] 0.42 {Metal3 Metal5}
 
 # Place APB, its clock and reset, and the load switch below it
-place_pin_run [concat [ports_matching {apb_*}] pclk presetn trk_pwr_req trk_pwr_good] east 969.78 0.42 {Metal3 Metal5}
+place_pin_run [concat [ports_matching {apb_*}] pclk presetn trk_pwr_req trk_pwr_good] east \
+  [dict get $outline apb_bottom] 0.42 {Metal3 Metal5}
 
 # Place the weights on the north edge over the spine
-place_pin_run [ports_matching {wgt_*}] north 1792.80 1.92 {Metal2 Metal4}
+set pin_step [dict get $outline pin_step]
+set north_pins [ports_matching {wgt_*}]
+place_pin_run $north_pins north [spine_run_start [llength $north_pins] $pin_step] $pin_step {Metal2 Metal4}
 
 # Place samples, clock, reset and scan on the south edge at the spine's end
 set south_pins [concat [ports_matching {scan_in*}] scan_en test_mode [ports_matching {smp_data*}] \
   smp_valid clk rst_n [ports_matching {scan_out*}]]
-place_pin_run $south_pins south 1998.24 1.92 {Metal2 Metal4}
+place_pin_run $south_pins south [spine_run_start [llength $south_pins] $pin_step] $pin_step {Metal2 Metal4}

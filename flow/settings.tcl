@@ -82,10 +82,8 @@ set part_port_side east
 set part_pin_layers {Metal3 Metal5}
 
 # Top floorplan
-# The margin of 30.24 um is whole sites and whole rows at once, and leaves the ports room to enter.
-set top_die {4200.0 2100.0}
-set top_aspect 2.0
-set top_aspect_tolerance 0.1
+# The outlines' die and other given figures stand in flow/outlines.tcl. The margin of 30.24 um is
+# whole sites and whole rows at once, and leaves the ports room to enter.
 set top_core_margin 30.24
 set top_part_halo 10.0
 set top_channel_min 160.0

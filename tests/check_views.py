@@ -152,12 +152,17 @@ def check_upf(path, level):
 
 
 def parse_level(spec):
+    """LEVEL[=CELL]:MODE,...:PIN=LAYER,...: the views' folder and file name, the cell they hold
+    (the level's name unless given), the modes and the supply pins."""
     try:
-        level, modes, supplies = spec.split(":")
+        name, modes, supplies = spec.split(":")
+        level, _, cell = name.partition("=")
         pins = dict(pair.split("=") for pair in supplies.split(","))
     except ValueError:
-        raise argparse.ArgumentTypeError(f"{spec}: want LEVEL:MODE,...:PIN=LAYER,...")
-    return level, modes.split(","), pins
+        raise argparse.ArgumentTypeError(f"{spec}: want LEVEL[=CELL]:MODE,...:PIN=LAYER,...")
+    if not level or not modes or not pins:
+        raise argparse.ArgumentTypeError(f"{spec}: want LEVEL[=CELL]:MODE,...:PIN=LAYER,...")
+    return level, cell or level, modes.split(","), pins
 
 
 def check_spares(path):
@@ -176,24 +181,24 @@ def main():
     parser = argparse.ArgumentParser(description="Checks that every view of each level is there and well formed.")
     parser.add_argument("--dir", required=True, type=Path, help="views folder, one subfolder a level")
     parser.add_argument("--corners", required=True, help="corners, with commas between them")
-    parser.add_argument("levels", nargs="+", type=parse_level, help="LEVEL:MODE,...:PIN=LAYER,...")
+    parser.add_argument("levels", nargs="+", type=parse_level, help="LEVEL[=CELL]:MODE,...:PIN=LAYER,...")
     args = parser.parse_args()
     corners = args.corners.split(",")
 
     total = 0
     faults = 0
-    for level, modes, supplies in args.levels:
+    for level, cell, modes, supplies in args.levels:
         folder = args.dir / level
         expected = [
-            (f"{level}.gds", lambda path: check_gds(path, level)),
-            (f"{level}.lef", lambda path: check_lef(path, level, supplies)),
-            (f"{level}.v", lambda path: check_verilog(path, level, supplies, False)),
-            (f"{level}.pg.v", lambda path: check_verilog(path, level, supplies, True)),
-            (f"{level}.upf", lambda path: check_upf(path, level)),
+            (f"{level}.gds", lambda path: check_gds(path, cell)),
+            (f"{level}.lef", lambda path: check_lef(path, cell, supplies)),
+            (f"{level}.v", lambda path: check_verilog(path, cell, supplies, False)),
+            (f"{level}.pg.v", lambda path: check_verilog(path, cell, supplies, True)),
+            (f"{level}.upf", lambda path: check_upf(path, cell)),
             (f"{level}_spares.csv", check_spares),
         ]
-        expected += [(f"{level}_{corner}.lib", lambda path: check_liberty(path, level, supplies)) for corner in corners]
-        expected += [(f"{level}_{corner}.spef", lambda path: check_spef(path, level)) for corner in corners]
+        expected += [(f"{level}_{corner}.lib", lambda path: check_liberty(path, cell, supplies)) for corner in corners]
+        expected += [(f"{level}_{corner}.spef", lambda path: check_spef(path, cell)) for corner in corners]
         expected += [(f"{level}_{mode}.sdc", check_sdc) for mode in modes]
 
         level_faults = 0

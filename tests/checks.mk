@@ -9,16 +9,21 @@ $(error GRADE=$(GRADE) names no speed grade, one of $(GRADES))
 endif
 GRADE_SUFFIX := $(if $(filter base,$(GRADE)),,_$(GRADE))
 CHECK_PERIOD_NS = $(call grade_figure,$(GRADE),period)
-OWN_DIR ?= $(BUILD)/own$(GRADE_SUFFIX)
-SIGNOFF_TOP_RUN ?= $(BUILD)/signoff/$(TOP)$(GRADE_SUFFIX)
+# The outline's checks stand apart: the base outline's in build/own, the derivative's in build/own_compact
+ifeq ($(filter $(GRADE),$(TOP_GRADES)),)
+$(error GRADE=$(GRADE) is not offered for the outline $(OUTLINE), which has $(TOP_GRADES))
+endif
+OUTLINE_SUFFIX := $(patsubst $(TOP)%,%,$(OUTLINE))
+OWN_DIR ?= $(BUILD)/own$(OUTLINE_SUFFIX)$(GRADE_SUFFIX)
+SIGNOFF_TOP_RUN ?= $(BUILD)/signoff/$(OUTLINE)$(GRADE_SUFFIX)
 SIGNOFF_PART_RUN ?= $(BUILD)/signoff/$(PART)$(GRADE_SUFFIX)
-PLACED_DIR := $(BUILD)/own/placed
+PLACED_DIR := $(BUILD)/own$(OUTLINE_SUFFIX)/placed
 STA ?= sta
 OPENROAD ?= openroad -no_init -no_splash -exit
 SEED ?= 1
 
 # Final netlists and parasitics of both levels, or placed ones until routing is done
-TOP_LAYOUT := $(PNR_DIR)/$(TOP)
+TOP_LAYOUT := $(PNR_DIR)/$(OUTLINE)
 PART_LAYOUT := $(PNR_DIR)/$(PART)
 CHECK_TOP_NETLIST ?= $(if $(wildcard $(TOP_LAYOUT)/final.v),$(TOP_LAYOUT)/final.v,$(PLACED_DIR)/$(TOP).v)
 CHECK_PART_NETLIST ?= $(if $(wildcard $(PART_LAYOUT)/final.v),$(PART_LAYOUT)/final.v,$(PLACED_DIR)/$(PART).v)
@@ -50,7 +55,7 @@ check_spef = $(if $(filter command line,$(origin $(1))),$($(1)),$(or $(and $(wil
   $(firstword $(wildcard $(3)/parasitics/$(SIGNOFF_SPEF_$(4)).spef \
   $(BUILD)/signoff/$(2)/parasitics/$(SIGNOFF_SPEF_$(4)).spef))),$($(1))))
 $(foreach corner,$(CORNERS),\
-  $(eval CHECK_TOP_SPEF_$(corner) ?= $$(call check_spef,CHECK_TOP_SPEF,$(TOP),$(SIGNOFF_TOP_RUN),$(corner)))\
+  $(eval CHECK_TOP_SPEF_$(corner) ?= $$(call check_spef,CHECK_TOP_SPEF,$(OUTLINE),$(SIGNOFF_TOP_RUN),$(corner)))\
   $(eval CHECK_PART_SPEF_$(corner) ?= $$(call check_spef,CHECK_PART_SPEF,$(PART),$(SIGNOFF_PART_RUN),$(corner))))
 
 # Both levels' parasitics in one file a corner, for the flat runs
@@ -129,17 +134,22 @@ $(OWN_DIR)/merged/flat_%.spef: $(OWN_DIR)/merged/flat_%.inputs tests/merge_spef.
 	@python3 tests/merge_spef.py $(CHECK_TOP_SPEF_$*) $(CHECK_PART_SPEF_$*) -o $@
 
 # Spare groups whole at both levels, and near every logic cell
-# The bounds are the farthest logic cells of release 1.3 with some room: the partition's lies by
-# the south-west SRAM, the top's is a clock trunk buffer held in the east arm.
+# The partition's bounds are its farthest logic cell of release 1.3 with some room, by the
+# south-west SRAM, and the least share of the spare check. The top's are the outline's outcome,
+# its least share of the logic cells and its reach (flow/outlines.tcl).
 CHECK_SPARE_REACH_$(PART) ?= 300
-CHECK_SPARE_REACH_$(TOP) ?= 500
+CHECK_SPARE_SHARE_$(PART) ?= 1.5
+CHECK_SPARE_REACH_$(TOP) ?= $(call outline_figure,$(OUTLINE),spare_reach)
+CHECK_SPARE_SHARE_$(TOP) ?= $(call outline_figure,$(OUTLINE),spare_share)
 check-spares: $(CHECK_TOP_DEF) $(CHECK_PART_DEF)
 	@mkdir -p $(OWN_DIR)/spares
+	@test -n "$(CHECK_SPARE_REACH_$(TOP))" && test -n "$(CHECK_SPARE_SHARE_$(TOP))" \
+	  || { echo "spare cells FAIL: no spare reach or share for $(OUTLINE)"; exit 1; }
 	@status=0; \
 	python3 scripts/spare_cells.py $(CHECK_PART_DEF) --level $(PART) --reach $(CHECK_SPARE_REACH_$(PART)) \
-	  >$(OWN_DIR)/spares/$(PART).log 2>&1 || status=1; \
-	python3 scripts/spare_cells.py $(CHECK_TOP_DEF) --level $(TOP) --reach $(CHECK_SPARE_REACH_$(TOP)) \
-	  >$(OWN_DIR)/spares/$(TOP).log 2>&1 || status=1; \
+	  --share $(CHECK_SPARE_SHARE_$(PART)) >$(OWN_DIR)/spares/$(PART).log 2>&1 || status=1; \
+	python3 scripts/spare_cells.py $(CHECK_TOP_DEF) --level $(OUTLINE) --reach $(CHECK_SPARE_REACH_$(TOP)) \
+	  --share $(CHECK_SPARE_SHARE_$(TOP)) >$(OWN_DIR)/spares/$(TOP).log 2>&1 || status=1; \
 	grep -hvE " group +[0-9]+ at " $(OWN_DIR)/spares/$(PART).log $(OWN_DIR)/spares/$(TOP).log; \
 	if [ $$status = 0 ]; then echo "spare cells PASS"; else echo "spare cells FAIL"; fi; \
 	exit $$status
@@ -250,6 +260,12 @@ timing-flat: $(SPEF_INPUTS) $(FLAT_SPEFS)
 	exit $$status
 
 # Outline, utilization, clock skew and insertion delay of each level and flat
+# The top's outline is held to its aim in flow/outlines.tcl: an aspect ratio or a slot.
+CHECK_TOP_AIM_WORDS := $(call outline_figure,$(OUTLINE),aim)
+CHECK_TOP_AIM = $(if $(filter aspect,$(word 1,$(CHECK_TOP_AIM_WORDS))),\
+  ASPECT=$(word 2,$(CHECK_TOP_AIM_WORDS)) ASPECT_TOLERANCE=$(word 3,$(CHECK_TOP_AIM_WORDS)),\
+  $(if $(filter slot,$(word 1,$(CHECK_TOP_AIM_WORDS))),SLOT=$(word 2,$(CHECK_TOP_AIM_WORDS))x$(word 3,$(CHECK_TOP_AIM_WORDS)),\
+  $(error no aim for the outline $(OUTLINE) in flow/outlines.tcl)))
 corner_key = TOP_SPEF_$(call upper,$(1))=$(CHECK_TOP_SPEF_$(1)) PART_SPEF_$(call upper,$(1))=$(CHECK_PART_SPEF_$(1)) \
   FLAT_SPEF_$(call upper,$(1))=$(FLAT_SPEF_$(1)) PART_LIB_$(call upper,$(1))=$(CHECK_PART_LIB_$(call upper,$(1)))
 upper = $(patsubst slow,SLOW,$(patsubst typical,TYPICAL,$(patsubst fast,FAST,$(1))))
@@ -267,7 +283,7 @@ check-skew: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(SPEF_INPUTS) $(FLAT_SPE
 	LEVEL=$(PART) DEF=$(CHECK_PART_DEF) ASPECT=1.2 ASPECT_TOLERANCE=0.05 UTILIZATION=0.52 \
 	  UTILIZATION_TOLERANCE=0.02 $(OPENROAD) tests/layout_figures.tcl >$(OWN_DIR)/skew/$(PART)_layout.log 2>&1 \
 	  || status=1; \
-	LEVEL=$(TOP) DEF=$(CHECK_TOP_DEF) EXTRA_LEF=$(CHECK_PART_LEF) ASPECT=2.0 ASPECT_TOLERANCE=0.1 \
+	LEVEL=$(TOP) DEF=$(CHECK_TOP_DEF) EXTRA_LEF=$(CHECK_PART_LEF) $(CHECK_TOP_AIM) \
 	  $(OPENROAD) tests/layout_figures.tcl >$(OWN_DIR)/skew/$(TOP)_layout.log 2>&1 || status=1; \
 	grep -hE "^(layout figures|FAULT|Error)" $(OWN_DIR)/skew/$(PART)_layout.log $(OWN_DIR)/skew/$(TOP)_layout.log || true; \
 	$(call SKEW_RUN,$(PART)) & $(call SKEW_RUN,$(TOP)) & $(call SKEW_RUN,flat) & \
@@ -292,7 +308,7 @@ POWER_PART_NETLIST ?= $(PART_LAYOUT)/final.v
 POWER_SIGNOFF_TOP ?= $(SIGNOFF_TOP_RUN)
 POWER_SIGNOFF_PART ?= $(SIGNOFF_PART_RUN)
 POWER_TOP_SPEF ?= $(firstword $(wildcard $(SIGNOFF_TOP_RUN)/parasitics/typ_1p20V_25C.spef) \
-  $(BUILD)/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef)
+  $(BUILD)/signoff/$(OUTLINE)/parasitics/typ_1p20V_25C.spef)
 POWER_PART_SPEF ?= $(firstword $(wildcard $(SIGNOFF_PART_RUN)/parasitics/typ_1p20V_25C.spef) \
   $(BUILD)/signoff/$(PART)/parasitics/typ_1p20V_25C.spef)
 POWER_PERIOD = $(CHECK_PERIOD_NS)
@@ -440,23 +456,23 @@ $(BAD_DIR)/power_runs/$(notdir $(SIGNOFF_PART_RUN))/power/instances.tsv: FORCE
 	@rm $@ && head -n 20000 $(SIGNOFF_PART_RUN)/power/instances.tsv >$@
 
 # Views linked to the built ones, the top's abstract without its VDD pin
-$(BAD_DIR)/views/$(TOP)/$(TOP).lef: FORCE
-	@test -s $(VIEWS_DIR)/$(TOP)/$(TOP).lef || { echo "no views in $(VIEWS_DIR)"; exit 1; }
+$(BAD_DIR)/views/$(OUTLINE)/$(OUTLINE).lef: FORCE
+	@test -s $(VIEWS_DIR)/$(OUTLINE)/$(OUTLINE).lef || { echo "no views in $(VIEWS_DIR)"; exit 1; }
 	@rm -rf $(BAD_DIR)/views && mkdir -p $(BAD_DIR)/views
 	@cp -rs $(abspath $(VIEWS_DIR))/. $(BAD_DIR)/views/
 	@rm $@
-	@awk '/^  PIN VDD$$/ { skip = 1 } !skip { print } /^  END VDD$$/ { skip = 0 }' $(VIEWS_DIR)/$(TOP)/$(TOP).lef >$@
+	@awk '/^  PIN VDD$$/ { skip = 1 } !skip { print } /^  END VDD$$/ { skip = 0 }' $(VIEWS_DIR)/$(OUTLINE)/$(OUTLINE).lef >$@
 endif
 
 # Top's configuration with one more VDD source, at a strap end on the west edge of release 1.0
 $(BAD_DIR)/edge_fed.toml: FORCE
 	@mkdir -p $(@D)
-	@sed 's/^sources\.VDD = \[/sources.VDD = [["TopMetal2", 1.0, 1997.95], /' signoff/$(TOP).toml >$@
-	@grep -q '^sources.VDD = \[\["TopMetal2", 1.0, 1997.95\], ' $@ || { echo "no VDD sources in signoff/$(TOP).toml"; exit 1; }
+	@sed 's/^sources\.VDD = \[/sources.VDD = [["TopMetal2", 1.0, 1997.95], /' signoff/$(OUTLINE).toml >$@
+	@grep -q '^sources.VDD = \[\["TopMetal2", 1.0, 1997.95\], ' $@ || { echo "no VDD sources in signoff/$(OUTLINE).toml"; exit 1; }
 
 own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR)/chain_broken.v $(BAD_DIR)/clock_gated.v \
   $(HALF_PERIOD_DIR)/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef \
-  $(BAD_DIR)/views/$(TOP)/$(TOP).lef $(BAD_DIR)/edge_fed.toml $(BAD_DIR)/spares_removed.def \
+  $(BAD_DIR)/views/$(OUTLINE)/$(OUTLINE).lef $(BAD_DIR)/edge_fed.toml $(BAD_DIR)/spares_removed.def \
   $(BAD_DIR)/power_runs/$(notdir $(SIGNOFF_PART_RUN))/power/instances.tsv
 	@status=0; \
 	expect_failure() { \

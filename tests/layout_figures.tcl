@@ -12,6 +12,8 @@ set def_file [setting DEF]
 set kit_ref [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
 set aspect_target [setting ASPECT]
 set aspect_tolerance [setting ASPECT_TOLERANCE 0.05]
+# A slot, WIDTHxHEIGHT in um, that the die must fit in
+set slot [setting SLOT]
 set utilization_target [setting UTILIZATION]
 set utilization_tolerance [setting UTILIZATION_TOLERANCE 0.02]
 set failures 0
@@ -68,7 +70,58 @@ puts [format "layout figures %s: %d cells of %.0f um^2 and macros of %.0f um^2 i
 puts [format "layout figures %s: utilization %.1f%% with macros, %.1f%% of the area beside them" \
   $level [expr {100 * $utilization}] [expr {100 * $cell_utilization}]]
 
+# Measure the spine: the cells between the partition columns over the spine's area
+# The spine runs the core's height between the inner edges of the west and east partitions, their
+# halos included; a cell counts by its centre.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "trk_part"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+if {[llength $partition_boxes] == 4} {
+  set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set spine_lx [$die xMin]
+  set spine_ux [$die xMax]
+  foreach box $partition_boxes {
+    if {([$box xMin] + [$box xMax]) / 2 < $die_centre} {
+      set spine_lx [expr {max($spine_lx, [$box xMax])}]
+    } else {
+      set spine_ux [expr {min($spine_ux, [$box xMin])}]
+    }
+  }
+  set spine_area 0.0
+  set spine_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]
+        || [string match sg13g2_decap_* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x >= $spine_lx && $x < $spine_ux} {
+      set spine_area [expr {$spine_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      incr spine_cells
+    }
+  }
+  set spine_width [ord::dbu_to_microns [expr {$spine_ux - $spine_lx}]]
+  set spine_room [expr {$spine_width * [ord::dbu_to_microns [$core dy]]}]
+  puts [format "layout figures %s: spine %.2f um wide, %d cells of %.0f um^2 in its %.0f um^2, utilization %.1f%%" \
+    $level $spine_width $spine_cells $spine_area $spine_room [expr {100 * $spine_area / $spine_room}]]
+}
+
 # Hold the figures to the floorplan's targets
+if {$slot ne ""} {
+  lassign [split $slot x] slot_width slot_height
+  if {$die_width > $slot_width + 1e-6 || $die_height > $slot_height + 1e-6} {
+    puts [format "FAULT: %s die %.2f x %.2f um does not fit the slot of %.2f x %.2f um" $level $die_width $die_height \
+      $slot_width $slot_height]
+    incr failures
+  } else {
+    puts [format "layout figures %s: die within the slot of %.2f x %.2f um" $level $slot_width $slot_height]
+  }
+}
 if {$aspect_target ne "" && abs($aspect - $aspect_target) > $aspect_tolerance} {
   puts [format "FAULT: %s aspect %.3f, target %.2f +- %.2f" $level $aspect $aspect_target $aspect_tolerance]
   incr failures

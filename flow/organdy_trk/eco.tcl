@@ -7,6 +7,66 @@
 # other cell held where it is, and only the nets that they split are routed again.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/route.spef
+
+# Write a copy of a SPEF file with every capacitance times a factor
+proc scale_spef {from to factor} {
+  set in [open $from r]
+  set out [open $to w]
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      lassign $line keyword net total
+      set line "$keyword $net [expr {$total * $factor}]"
+    } elseif {[string match {\**} $line]} {
+      set section [lindex $line 0]
+    } elseif {$section eq "*CAP" && [llength $line] >= 3} {
+      set line [lreplace $line end end [expr {[lindex $line end] * $factor}]]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+
+# Drive harder the nets that the slow corner's extraction loads over a limit
+# The extraction rules are nominal, and sign-off takes their capacitance times 1.12 at the slow
+# corner, where repair on global routes judged the nominal estimate. A net across a channel arm,
+# where no buffer may stand, came out 2% over its driver's limit that way. Its drivers are sized
+# up or buffered on the scaled extraction; a resized cell is freed to move, and its nets are
+# routed again with the new cells'.
+set slow_cap_factor 1.12
+scale_spef $out/route.spef $out/route_slow_cap.spef $slow_cap_factor
+read_spef $out/route_slow_cap.spef
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "capacitance ECO: %d pins over their limit at %.2f times the extracted capacitance" \
+  $cap_misses $slow_cap_factor]
+if {$cap_misses > 0} {
+  lassign [eco_begin] held before
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "capacitance ECO: $name resized to [[$inst getMaster] getName]"
+    }
+  }
+  eco_end capacitance $held $before
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $out/route.spef
+  scale_spef $out/route.spef $out/route_slow_cap.spef $slow_cap_factor
+  read_spef $out/route_slow_cap.spef
+  puts [format "capacitance ECO: %d pins over after it" [sta::max_capacitance_violation_count]]
+}
 read_spef $out/route.spef
 
 # Find the inputs whose first register keeps less than 0.1 ns of hold

@@ -1,7 +1,7 @@
 # Top floorplan
 
-# Lay out the die, rows and tracks
-lassign $top_die die_width die_height
+# Lay out the outline's die, rows and tracks
+lassign [dict get $outline die] die_width die_height
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $top_core_margin $top_core_margin \

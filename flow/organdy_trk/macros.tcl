@@ -48,6 +48,10 @@ foreach partition $partitions {
 set channel [expr {$core_uy - $core_ly - 2 * $part_height}]
 set spine [expr {$core_ux - $core_lx - 2 * $part_width}]
 puts [format "Channel %.2f um high, spine %.2f um wide" $channel $spine]
+if {abs($spine - [dict get $outline spine]) > 0.005} {
+  error [format "spine of %.2f um, the outline's is %.2f um: the die or the partitions' abstract changed" \
+    $spine [dict get $outline spine]]
+}
 if {$channel < $top_channel_min} {
   error [format "channel of %.2f um is under %.2f um" $channel $top_channel_min]
 }

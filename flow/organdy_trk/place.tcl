@@ -94,8 +94,16 @@ create_blockage -region [list [expr {$core_lx + $top_channel_mouth}] $arm_ly $sp
 # The transmit, estimate and APB buses turn off their pin heights there. With logic in the way,
 # their band ran out of horizontal tracks by one to three on a few gcell edges within 210 um of
 # the partitions' edge.
+# The band stops short of the clock trunk's run up the spine, at the clk pin's x: the trunk's hub,
+# its roots and the taps of the gates stand within three trunk buffers east of the run, with
+# their delay buffers beside them. In a narrow spine the band would otherwise reach the run.
 set bus_entry 240.0
-create_blockage -region [list [expr {$spine_ux - $bus_entry}] $arm_ly [expr {$core_ux - $top_channel_mouth}] $arm_uy]
+set trunk_clearance 60.0
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_x [ord::dbu_to_microns [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]]
+set entry_lx [expr {max($spine_ux - $bus_entry, $trunk_x + $trunk_clearance)}]
+puts [format "Bus entry kept free of logic from x = %.2f um, %.2f um into the spine" $entry_lx [expr {$spine_ux - $entry_lx}]]
+create_blockage -region [list $entry_lx $arm_ly [expr {$core_ux - $top_channel_mouth}] $arm_uy]
 
 # Place by timing
 global_placement -timing_driven -routability_driven -density $top_place_density
@@ -111,11 +119,11 @@ keep_port_buffers
 estimate_parasitics -placement
 repair_design
 
-# Add the spare cell groups
-# At a pitch of 450 um the spine's and mouths' logic gives about 2% of the top's logic cells in
-# spares, and no logic cell lies farther than about 350 um from a group.
+# Add the spare cell groups at the outline's pitch
+# The pitch is set by the outcome that the spare check holds the outline to (flow/outlines.tcl):
+# a share of the logic cells in spares and a reach from every logic cell to a group.
 source [file join $flow_dir .. spares.tcl]
-place_spare_groups 450.0 clk
+place_spare_groups [dict get $outline spare_pitch] clk
 
 # Legalize
 detailed_placement

@@ -2,6 +2,9 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir .. settings.tcl]
+source [file join $flow_dir .. outlines.tcl]
+set outline [::trk_outline::figures]
+puts "outline [::trk_outline::name]: $outline"
 set out $::env(OUT)
 file mkdir $out
 

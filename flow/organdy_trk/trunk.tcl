@@ -568,11 +568,41 @@ proc branch_into_regions {net name max_sinks} {
 }
 
 # Put delay buffers before a branch's first buffer, beside it
+# A branch buffer held in a placement blockage gets its delay buffers held in a row beside it on
+# its own row, each with the blockage opened under it alone, as the trunk's own buffers are.
 proc pad_branch {name buffer count} {
-  global block top_trunk_pad_cell trunk_insts trunk_nets
+  global block top_trunk_pad_cell trunk_insts trunk_nets trunk_held
   set input [clock_input $buffer]
   if {[$buffer getPlacementStatus] eq "FIRM"} {
-    error "trunk: the branch buffer [$buffer getName] stands in a blocked arm, with no room for delay buffers"
+    lassign [$buffer getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set pad [insert_buffer -buffer_cell $top_trunk_pad_cell \
+        -load_pins [list [$buffer getName]/[[$input getMTerm] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clk_pad_$name -net_name clk_pad_$name]
+      set inst [$block findInst [get_property $pad name]]
+      set width [[$inst getMaster] getWidth]
+      set sx [[$buffer getBBox] xMax]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach held $trunk_held {
+          lassign $held hx hy hw
+          if {$hy == $y && $sx < $hx + $hw && $hx < $sx + $width} {
+            set sx [expr {$hx + $hw}]
+            set moved 1
+          }
+        }
+      }
+      $inst setOrient [$buffer getOrient]
+      $inst setLocation $sx $y
+      trunk_open_sites $block $inst
+      $inst setPlacementStatus FIRM
+      lappend trunk_held [list $sx $y $width]
+      lappend trunk_insts $inst
+      lappend trunk_nets [$input getNet]
+    }
+    return
   }
   lassign [$buffer getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
