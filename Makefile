@@ -236,6 +236,19 @@ check-floorplan-top: $(PNR_DIR)/$(OUTLINE)/place.done
 	  >/dev/null || { grep -E "^(FAIL|Error)" $(CHECK_DIR)/$(OUTLINE)_floorplan.log; exit 1; }
 	@grep -E "^(NOTE|[0-9]+ passed)" $(CHECK_DIR)/$(OUTLINE)_floorplan.log
 
+# Floorplan check of the compact derivative's placed top with its die 100.8 um wider, 3,000 um:
+# this passes when the check fails on the slot, as it must
+WIDE_TOP_DEF := $(PNR_DIR)/organdy_trk_compact/5_place_wide.def
+check-floorplan-bad-top: $(PNR_DIR)/organdy_trk_compact/place.done
+	@awk '/^DIEAREA/ { $$7 = $$7 + 100800 } { print }' $(PNR_DIR)/organdy_trk_compact/5_place.def >$(WIDE_TOP_DEF)
+	@grep -q "^DIEAREA ( 0 0 ) ( 3000000 2100000 )" $(WIDE_TOP_DEF) \
+	  || { echo "floorplan bad input: the widened die is not 3,000 x 2,100 um"; exit 1; }
+	@if $(MAKE) --no-print-directory check-floorplan-top OUTLINE=organdy_trk_compact TOP_FLOORPLAN_DEF=$(WIDE_TOP_DEF) \
+	  CHECK_DIR=$(CHECK_DIR)/bad; then echo "floorplan bad input: the check passed a die of 3,000 um"; exit 1; fi
+	@grep -E "^FAIL slot" $(CHECK_DIR)/bad/organdy_trk_compact_floorplan.log \
+	  || { echo "floorplan bad input: the check failed, but not on the slot"; exit 1; }
+	@echo "floorplan bad input: the check failed on the slot, as it should"
+
 # Supply sources of the top's configuration against the taps of its layout
 TAPS_CONFIG ?= signoff/$(OUTLINE).toml
 TAPS_DEF ?= $(TOP_PLACED)

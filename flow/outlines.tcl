@@ -48,7 +48,7 @@ namespace eval ::trk_outline {
     organdy_trk_compact {
       die {2899.2 2100.0} spine 647.04 aim {slot 2900.0 2100.0} grade base grades {base}
       pin_step 1.92 tx_bottom 1009.68 est_bottom 1094.94 apb_bottom 969.78
-      spare_pitch 225.0 spare_share 2.5 spare_reach 500.0
+      spare_pitch 250.0 spare_share 2.5 spare_reach 500.0
     }
   }
 

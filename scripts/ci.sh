@@ -45,15 +45,29 @@ grade_lane() {
   done
 }
 
-# Lint, lay out the partition through placement and prove it, prove the top's netlist, and hold
-# both levels' constraints to their limits
+# Lint, lay out the partition through placement and prove it, prove the top's netlist, place
+# both outlines of the top on the placed partition and check their floorplans, and hold both
+# levels' constraints to their limits
 # Each step runs even after a failure, and make stops those whose inputs are missing.
 layout_lane() {
-  local target
+  local target outline
+  local placed_views=(PART_LEF_FOR_TOP=build/pnr/trk_part/trk_part_placed.lef
+    PART_LIB_FOR_TOP=build/pnr/trk_part/trk_part_placed_slow.lib)
   for target in "lint:lint" "synthesis trk_part:synth-part" "placement trk_part:place-part" \
     "placed check trk_part:check-placed" "equivalence trk_part:equiv-placed" \
     "floorplan check trk_part:check-floorplan" "synthesis organdy_trk:synth-top" \
-    "equivalence organdy_trk:equiv-top" "early trk_part:early-part" "early organdy_trk:early-top"; do
+    "equivalence organdy_trk:equiv-top"; do
+    step layout "${target%%:*}" make --no-print-directory "${target#*:}" THREADS=4
+  done
+  for outline in organdy_trk organdy_trk_compact; do
+    step layout "placement $outline" make --no-print-directory place-top OUTLINE=$outline THREADS=4 \
+      "${placed_views[@]}"
+    step layout "floorplan check $outline" make --no-print-directory check-floorplan-top OUTLINE=$outline \
+      THREADS=4 "${placed_views[@]}"
+  done
+  step layout "floorplan check organdy_trk_compact on a die 3,000 um wide" \
+    make --no-print-directory check-floorplan-bad-top OUTLINE=organdy_trk_compact THREADS=4 "${placed_views[@]}"
+  for target in "early trk_part:early-part" "early organdy_trk:early-top"; do
     step layout "${target%%:*}" make --no-print-directory "${target#*:}" THREADS=4
   done
 }

@@ -155,7 +155,10 @@ check-spares: $(CHECK_TOP_DEF) $(CHECK_PART_DEF)
 	exit $$status
 
 # Power of both levels by kind, unit, clock gate and SRAM access, from their sign-off runs
+# Another outline than the base one is given beside the base outline's run of the same grade,
+# by kind and by unit with its repeaters.
 POWER_RUNS ?= $(BUILD)/signoff
+POWER_BASE_RUN ?= $(TOP)$(GRADE_SUFFIX)
 power-report:
 	@mkdir -p $(OWN_DIR)/power
 	@status=0; \
@@ -163,6 +166,12 @@ power-report:
 	  python3 scripts/power_report.py $(POWER_RUNS)/$$run --part $(POWER_RUNS)/$(notdir $(SIGNOFF_PART_RUN)) \
 	    --out $(OWN_DIR)/power || status=1; \
 	done; \
+	$(if $(filter-out $(TOP),$(OUTLINE)),\
+	mkdir -p $(OWN_DIR)/power/base; \
+	python3 scripts/power_report.py $(POWER_RUNS)/$(POWER_BASE_RUN) --part $(POWER_RUNS)/$(notdir $(SIGNOFF_PART_RUN)) \
+	  --out $(OWN_DIR)/power/base || status=1; \
+	python3 scripts/power_beside.py $(OWN_DIR)/power/base/$(TOP).csv $(OWN_DIR)/power/$(TOP).csv \
+	  --names $(TOP),$(OUTLINE) -o $(OWN_DIR)/power/beside.rst || status=1;) \
 	exit $$status
 
 # Every partition output through one clamp and nothing else
