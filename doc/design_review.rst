@@ -6,7 +6,7 @@ requirements and the plan. A second review of the plan followed with five
 more cases, the review of the weight hold (``WHOLD``), which was added
 to the released top by a metal-only ECO, gave five more, and the review of
 the power work of release 1.5 five more. The 128 MHz grade adds five cases
-of its own. Each row gives the failing case, its severity, the fix that the
+of its own, and the compact derivative four. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. A bench run
 is named by its plusargs, as ``test=NAME``.
 
@@ -422,7 +422,8 @@ Power work
      - the configuration's validation now, and its run at the next
        metal-only change
    * - DR-27
-     - Whole runs twice over do not fit a working session. Four whole runs
+     - Whole runs twice over do not fit the build machine's hours. Four
+       whole runs
        and then four release runs on two unchanged GDS files, each top run
        with about 44 minutes of drc, come on top of the build, the
        project's own checks at both grades and the closure attempts. Left
@@ -432,3 +433,62 @@ Power work
        is one clean ``make signoff`` with the release flag, the grades side
        by side. In the fallback the grade runs without the release flag.
      - the stage times in the 128 MHz grade's closure record in ``runs/``
+
+Compact derivative
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - Spares by the base outline's tiles starve a narrow spine. One group a
+       450 um tile with ten logic cells gives the compact spine, whose cells
+       lie between about x = 1,136 and 1,764 um, 12 to 14 groups: 168 to
+       196 spare gates and flops against about 15,600 logic cells, 1.1% to
+       1.3%. The spare check fails under 1.5%, and with it ``make
+       check-spares`` and ``make views``.
+     - medium
+     - Spares by their outcome: at least 2.5% of the logic cells, the base
+       outline's share, and no logic cell farther than 500 um from a group,
+       with each outline's pitch, share and reach in the outline table
+       (``flow/outlines.tcl``). The compact outline's pitch is 250 um.
+     - ``make check-spares OUTLINE=organdy_trk_compact``
+   * - DR-29
+     - The derivative has no record. A release run compares with
+       ``runs/signoff.csv`` and cannot write it; with no rows for the
+       derivative its record check fails, and it stays open without the
+       release flag. A base outline whose DEF moved by 2.5% of cell area
+       would fail its record check as well.
+     - medium
+     - One whole ``--record`` run of the derivative after closure, with its
+       own output folder, its rows committed before the release commit and
+       its time in the day's plan. The base outline's final DEF is byte for
+       byte release 1.6's, so its rows stand.
+     - the record check of the release runs
+   * - DR-30
+     - The slot is not about 2:1. 2,900 x 2,100 um is 1.38:1, and the top's
+       floorplan check aimed at 2.0 +- 0.1, so the first landing that runs
+       it on the derivative fails in CI. With these partitions no 2:1
+       outline fits the slot: at least 2,005 um tall, so 3,800 um wide.
+     - medium
+     - The base outline keeps its aim of 2.0 +- 0.1; the derivative is held
+       to the slot. The floorplan check and the layout figures read each
+       outline's aim from the outline table, and also check the die and the
+       spine against it.
+     - the floorplan check of both outlines in CI, on their placements, and
+       ``make check-floorplan-bad-top``, a compact die widened to 3,000 um
+       that must fail on the slot (in CI and ``make own-bad-inputs``)
+   * - DR-31
+     - Area alone does not hold the slot. A 3,000 x 2,022 um die (a wider
+       spine, the channel one strap pitch lower) passes a limit on area and
+       does not fit the slot.
+     - medium
+     - Goals on ``die_width_um`` (at most 2,900) and ``die_height_um`` (at
+       most 2,100) in the derivative's limits, beside ``die_area_um2``.
+     - the goals check of the derivative's sign-off

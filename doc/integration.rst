@@ -854,6 +854,142 @@ gives the figures below on the layout of commit ``0581f6f``
 ``make sim-scan`` shifts a pattern through all 19 chains of the final
 netlists and checks it at ``scan_out``.
 
+Compact derivative
+------------------
+
+``organdy_trk_compact`` is the same block in the 64-element panel's slot:
+the same netlist, pins by interface and edge, constraints, power intent,
+modes and partitions, in a die of 2,899.20 x 2,100 um instead of
+4,200 x 2,100 um, with the spine between the partition columns 647.04 um
+wide (plan, section Compact outline). It is signed off at the base grade
+alone (``signoff/organdy_trk_compact.toml``); the 128 MHz grade is not
+offered for it. Everything in these notes holds for it but the positions,
+currents and powers below. Its views stand in
+``build/views/organdy_trk_compact/`` under the outline's name, and hold the
+cell ``organdy_trk``, the same as the base outline's: a chip holds one of
+the two. No ECO configuration exists for the derivative; a metal-only
+change of it would need its own.
+
+Its pins keep the base outline's heights on the east and west edges, so its
+transmit pins meet a neighbouring tile as the base outline's do. The runs on
+the north and south edges are centred on its spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, in order
+     - Edge
+     - Layers
+     - First pin (um)
+     - Last pin (um)
+   * - ``tx_in_data[0]`` to ``[191]``, ``tx_in_valid``
+     - west
+     - Metal3, Metal5
+     - y = 1,009.68
+     - y = 1,090.32
+   * - ``tx_out_data[0]`` to ``[191]``, ``tx_out_valid``
+     - east, x = 2,898.80
+     - Metal3, Metal5
+     - y = 1,009.68
+     - y = 1,090.32
+   * - ``apb_*`` by name, ``pclk``, ``presetn``, ``trk_pwr_req``,
+       ``trk_pwr_good``
+     - east
+     - Metal3, Metal5
+     - y = 969.78
+     - y = 1,005.06
+   * - ``est_data[0]`` to ``[78]``, ``est_ready``, ``est_valid``
+     - east
+     - Metal3, Metal5
+     - y = 1,094.94
+     - y = 1,128.54
+   * - ``wgt_data[0]`` to ``[319]``, ``wgt_update``
+     - north
+     - Metal2, Metal4
+     - x = 1,142.40
+     - x = 1,756.80
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``smp_data``,
+       ``smp_valid``, ``clk``, ``rst_n``, ``scan_out``
+     - south
+     - Metal2, Metal4
+     - x = 1,347.84
+     - x = 1,551.36
+
+``clk`` lies at (1,512.96, 0.40) and ``rst_n`` at (1,514.88, 0.40),
+``scan_en`` at (1,384.32, 0.40) and ``test_mode`` at (1,386.24, 0.40); the
+east edge's control pins are at the base outline's heights, at
+x = 2,898.80 um.
+
+Each rail enters at four TopMetal2 taps on the north and south edges, by the
+base outline's rules, and the pins span the same margin from the core to
+the edge. Currents are the derivative's release build at the workload,
+typical corner, through each pin's inner end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Centres, x (um), on both edges
+     - Width (um)
+     - Current a tap (mA)
+     - At 1.25 times (mA)
+     - Density at 1.25 times (mA/um)
+   * - VDD
+     - 1,287.84 and 1,611.36, the spine's quarter points
+     - 10
+     - 2.87 to 3.14
+     - 3.93 at most
+     - 0.39
+   * - VDD_TRK
+     - 578.16 and 2,321.04, over the partitions' middles
+     - 12
+     - 3.43 to 3.46
+     - 4.32 at most
+     - 0.36
+   * - VSS
+     - 1,126.08 and 1,773.12, the partitions' inner edges
+     - 20
+     - 6.25 to 6.62
+     - 8.27 at most
+     - 0.41
+
+The derivative draws 31.03 mW at the workload (its sign-off run), 2.77 mW
+less than the base outline at the base grade, mostly in the transmit bus's
+shorter repeater chain (1.70 mW) and the top's clock (0.63 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - VDD (mW)
+     - VDD_TRK (mW)
+     - Scaled to sign-off's timer, total (mW)
+   * - ``func``, the workload
+     - 14.51 (sign-off)
+     - 16.52 (sign-off)
+     - 31.03 (sign-off)
+   * - ``trk_off``, workload traffic
+     - 12.57
+     - 0
+     - 14.5
+   * - ``trk_off``, no traffic
+     - 5.63
+     - 0
+     - 6.7
+   * - ``shift``, both clocks at 40 ns, random scan data
+     - 11.43
+     - 27.43
+     - 46.1
+
+The modes other than ``func`` come from ``make power-modes
+OUTLINE=organdy_trk_compact`` on the derivative's final netlist, whose timer
+gives the flops' internal power 9.8% under sign-off's in ``func`` (27.99
+against 31.03 mW); the last column scales the flops' internal power of each
+mode by 1.54 (8.74 against 5.69 mW in ``func``). Its static drop is 0.394%
+on VDD, 0.302% on VSS and 0.038% on VDD_TRK, 5.91 mV for both levels at
+1.25 times the power (record ``compact`` in ``runs/``). Its VDD carries
+2.26 nF of decap cells, against 9.59 nF in the base outline.
+
 Late changes
 ------------
 

@@ -582,7 +582,8 @@ logic near its centre, so that the broadcast and gather paths to the four
 partitions are of equal length. No top signal crosses a partition: the
 transmit bus runs in the channel, the weights leave from the spine's north
 end and the samples enter at its south end. The transmit pins sit in the
-channel's mouths at positions fixed in ``flow/pins.tcl``.
+channel's mouths at heights given in the outline table
+(``flow/outlines.tcl``), the same for both outlines.
 
 The top routes signals up to TopMetal1 and uses TopMetal2 for power only.
 Each supply is one mesh in the top's own TopMetal1 and TopMetal2, never
@@ -615,6 +616,97 @@ VDD_TRK 12 um (5.2 mA), VSS 20 um (9.6 mA). The power grid script
 (``flow/organdy_trk/pdn.tcl``) finds the straps, the partitions and the
 edges by query and draws the taps after the grid.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact derivative, ``organdy_trk_compact``, puts the same top around
+the same four partitions into the 64-element panel's slot, at most
+2,900 um wide and 2,100 um tall. It has the base outline's netlist,
+constraints, power intent, modes, pins by interface and edge, supply rules,
+clock trunk and spare, decap and scan rules; only the spine is narrower. It
+is signed off at the base grade alone: the 128 MHz grade is not offered for
+it. With these partitions no 2:1 outline fits the slot (two partitions and
+a channel need at least 2,005 um of height, so 3,800 um of width), so the
+derivative is held to the slot, and the base outline keeps its aim of
+2.0 +- 0.1 (design review DR-30).
+
+.. code-block:: text
+
+    north: wgt_* over the spine, x = 1,142.40 to 1,756.80 um
+   +-------------+-------+-------------+
+   | u_part0     |       | u_part1     |
+   |  (NW, R0)   | spine |  (NE, MY)   |
+   +-------------+ 647.04+-------------+  <- tx_out_*, est_*, apb_*,
+   tx_in_* ->   W-E channel, transmit       trk_pwr_* on the east edge
+   +-------------+  um   +-------------+
+   | u_part2     |       | u_part3     |
+   |  (SW, MX)   |       | (SE, R180)  |
+   +-------------+-------+-------------+
+    south: smp_*, clk, rst_n, scan pins, x = 1,347.84 to 1,551.36 um
+    die 2,899.20 x 2,100 um; taps on the north and south edges
+
+The height stays 2,100 um: two partitions of 892.08 um, the channel and the
+margins, with the TopMetal2 lanes, the channel and the transmit pins at the
+base outline's heights. The spine's width is derived as the partition's
+outline was, from what it must hold:
+
+- Cells. The top's placed cells take 460,774 um^2 in release 1.6
+  (``runs/signoff.csv``). At the top's placement density of 65% over the
+  core's 2,037.42 um of height, that is 348 um of spine, 368 um with the
+  partitions' 10 um halos.
+- Pins. The 321 weight pins leave the north edge over the spine, at the base
+  outline's step of 1.92 um on Metal2 and Metal4 in turn: 614.4 um between
+  the outer pins' centres, 614.6 um with their widths. The derivative keeps
+  that step: the weights' registers stand at the spine's north end in one
+  band, and a narrower step would draw their wires closer on the two
+  layers that also carry the spine's own vertical traffic. This is the
+  binding floor.
+- Routing. The spine carries the vertical traffic between the north and
+  south ends and the channel, and the channel's horizontal buses through
+  its middle. The first measure's global route at the widest spine that the
+  slot allows had no overflow (record ``compact``), so routing sets no
+  floor above the pins'.
+- The slot. 2,900 um less the two core margins of 30.24 um and two
+  partitions of 1,095.84 um leaves 647.84 um. Both pin runs are centred on
+  the spine and start on the 0.48 um tracks, so the spine's half width is
+  whole tracks: a multiple of 0.96 um.
+
+The spine is the widest that the slot allows, 647.04 um, 32 um over the
+pins' floor, since the pins' floor leaves the spine's centre no room beyond
+the halos and the first measure found the spine's centre the busiest place
+of the route. The die is 2,899.20 x 2,100 um (6,088,320 um^2, 1.38:1), with
+the partitions' inner edges at x = 1,126.08 and 1,773.12 um. The spine's
+utilization, the cells whose centres lie in it (fill and decap aside) over
+its width times the core's height, is 31.6% on the final layout (against
+about 10% in the base outline). ``flow/outlines.tcl`` holds the die, the
+spine and the other given figures of both outlines; the layout's scripts
+find the rest by query and stop if the die and the partitions' abstract
+give another spine.
+
+Pins follow the base outline's rules: the transmit bus in the channel's
+mouths from 1,009.68 um up on both edges, the estimate stream from
+1,094.94 um and APB, ``pclk``, ``presetn`` and the load switch from
+969.78 um on the east edge, the weights on the north edge and the samples,
+``clk``, resets and scan pins on the south edge, each run centred on the
+spine (``clk`` at x = 1,512.96 um). No top signal crosses a partition.
+
+Each rail enters at four TopMetal2 taps by the base outline's rules: VDD at
+the spine's quarter points (x = 1,287.84 and 1,611.36 um), VDD_TRK over
+each partition's middle (x = 578.16 and 2,321.04 um) and VSS at the
+partitions' inner edges (x = 1,126.08 and 1,773.12 um), 10, 12 and 20 um
+wide, at most 0.41 mA/um at 1.25 times the workload's power.
+
+The ``clk`` trunk is the base outline's, drawn by query on the derivative's
+distances: its root at the pin on the south edge, the run up the spine at
+the pin's x, branches across the spine to the four partitions' clock pins
+on their inner edges, the large gates at the hub in the channel, taps for
+the small gates at 977 and 1,786 um, and chains along both arms to the
+mouths, 1,126 um as in the base outline. The channel's bus entry band, kept
+free of logic where the buses turn, stops 60 um short of the run in a
+spine this narrow. The block power goal is 32.0 mW: release 1.6's 33.80 mW
+less the transmit bus repeaters' share of a run about 1,300 um shorter
+(6.21 mW x 1,300 / 4,200, about 1.9 mW).
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -646,8 +738,13 @@ in metal alone. A group holds what a change of a few gates needs:
      - every input held low
 
 After the last global placement each tile of the core at a pitch of 170 um
-(partition) or 450 um (top) that holds at least ten logic cells gets one
-group. The group stands at the logic cell nearest the tile's logic centroid,
+(partition), 450 um (base outline) or 250 um (compact outline) that holds
+at least ten logic cells gets one group. The top's pitch stands in the
+outline table and is set by the outcome that the spare check holds each
+outline to: at least 2.5% of the logic cells in spares, the base outline's
+share, and no logic cell farther than 500 um from a group. At 450 um the
+compact spine's logic would fill only 12 tiles, 1.1% of the logic (design
+review DR-28); at 250 um it fills 40, 3.58%. The group stands at the logic cell nearest the tile's logic centroid,
 and legalization then places it among that logic, within about 50 um. Tiles
 without logic, such as the top's arms and the SRAMs, get none. At these
 pitches 28 groups in the partition and 29 in the top give 392 and 406 spare

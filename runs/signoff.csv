@@ -15,6 +15,22 @@ organdy_trk,setup_slack_ns,0.986816
 organdy_trk,synth_cells,16476
 organdy_trk,timed_endpoints,39061
 organdy_trk,wire_length_um,3.46794e+06
+organdy_trk_compact,bench_header_latency_cycles,7
+organdy_trk_compact,bench_samples_per_cycle,1
+organdy_trk_compact,bench_weight_latency_cycles,40
+organdy_trk_compact,cell_area_um2,449505
+organdy_trk_compact,core_area_um2,5.78366e+06
+organdy_trk_compact,die_area_um2,6.08832e+06
+organdy_trk_compact,excepted_endpoints,2375
+organdy_trk_compact,exceptions,18
+organdy_trk_compact,hold_slack_ns,0.061354
+organdy_trk_compact,max_delays_ns,20.34
+organdy_trk_compact,period_ns,8.68
+organdy_trk_compact,power_mw,31.031
+organdy_trk_compact,setup_slack_ns,1.09031
+organdy_trk_compact,synth_cells,16476
+organdy_trk_compact,timed_endpoints,39061
+organdy_trk_compact,wire_length_um,2.4058e+06
 organdy_trk_eco,bench_header_latency_cycles,7
 organdy_trk_eco,bench_samples_per_cycle,1
 organdy_trk_eco,bench_weight_latency_cycles,40

@@ -159,6 +159,7 @@ check-spares: $(CHECK_TOP_DEF) $(CHECK_PART_DEF)
 # by kind and by unit with its repeaters.
 POWER_RUNS ?= $(BUILD)/signoff
 POWER_BASE_RUN ?= $(TOP)$(GRADE_SUFFIX)
+comma := ,
 power-report:
 	@mkdir -p $(OWN_DIR)/power
 	@status=0; \
@@ -171,7 +172,7 @@ power-report:
 	python3 scripts/power_report.py $(POWER_RUNS)/$(POWER_BASE_RUN) --part $(POWER_RUNS)/$(notdir $(SIGNOFF_PART_RUN)) \
 	  --out $(OWN_DIR)/power/base || status=1; \
 	python3 scripts/power_beside.py $(OWN_DIR)/power/base/$(TOP).csv $(OWN_DIR)/power/$(TOP).csv \
-	  --names $(TOP),$(OUTLINE) -o $(OWN_DIR)/power/beside.rst || status=1;) \
+	  --names $(TOP)$(comma)$(OUTLINE) -o $(OWN_DIR)/power/beside.rst || status=1;) \
 	exit $$status
 
 # Every partition output through one clamp and nothing else
@@ -482,7 +483,7 @@ $(BAD_DIR)/edge_fed.toml: FORCE
 own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR)/chain_broken.v $(BAD_DIR)/clock_gated.v \
   $(HALF_PERIOD_DIR)/func.sdc $(BAD_DIR)/wide_part.def $(BAD_DIR)/clock_loaded.spef \
   $(BAD_DIR)/views/$(OUTLINE)/$(OUTLINE).lef $(BAD_DIR)/edge_fed.toml $(BAD_DIR)/spares_removed.def \
-  $(BAD_DIR)/power_runs/$(notdir $(SIGNOFF_PART_RUN))/power/instances.tsv
+  $(BAD_DIR)/power_runs/$(notdir $(SIGNOFF_PART_RUN))/power/instances.tsv $(WIDE_TOP_DEF)
 	@status=0; \
 	expect_failure() { \
 	  name=$$1; shift; \
@@ -510,6 +511,8 @@ own-bad-inputs: $(BAD_DIR)/clamp_bypassed.v $(BAD_DIR)/reset_removed.v $(BAD_DIR
 	expect_failure "views check, top abstract without its VDD pin" check-views VIEWS_DIR=$(BAD_DIR)/views; \
 	expect_failure "spare cells, the top's first group without its flops" check-spares \
 	  CHECK_TOP_DEF=$(BAD_DIR)/spares_removed.def OWN_DIR=$(BAD_DIR)/run; \
+	expect_failure "floorplan check, the compact derivative's die widened to 3,000 um" check-floorplan-top \
+	  OUTLINE=organdy_trk_compact TOP_FLOORPLAN_DEF=$(WIDE_TOP_DEF) CHECK_DIR=$(BAD_DIR)/check; \
 	expect_failure "tap check, a VDD source at a strap end of release 1.0" check-taps \
 	  TAPS_CONFIG=$(BAD_DIR)/edge_fed.toml; \
 	expect_failure "power report, the partition's power table cut short" power-report \
