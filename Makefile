@@ -238,11 +238,17 @@ check-floorplan-top: $(PNR_DIR)/$(OUTLINE)/place.done
 
 # Floorplan check of the compact derivative's placed top with its die 100.8 um wider, 3,000 um:
 # this passes when the check fails on the slot, as it must
+# The layout is read, never named as a prerequisite of the widened DEF, so that no layout step is
+# started from the own checks' bad inputs.
 WIDE_TOP_DEF := $(PNR_DIR)/organdy_trk_compact/5_place_wide.def
+$(WIDE_TOP_DEF): FORCE
+	@test -s $(PNR_DIR)/organdy_trk_compact/5_place.def || { echo "no layout $(PNR_DIR)/organdy_trk_compact/5_place.def"; exit 1; }
+	@awk '/^DIEAREA/ { $$7 = $$7 + 100800 } { print }' $(PNR_DIR)/organdy_trk_compact/5_place.def >$@
+	@grep -q "^DIEAREA ( 0 0 ) ( 3000000 2100000 )" $@ \
+	  || { echo "floorplan bad input: the widened die is not 3,000 x 2,100 um"; rm -f $@; exit 1; }
+
 check-floorplan-bad-top: $(PNR_DIR)/organdy_trk_compact/place.done
-	@awk '/^DIEAREA/ { $$7 = $$7 + 100800 } { print }' $(PNR_DIR)/organdy_trk_compact/5_place.def >$(WIDE_TOP_DEF)
-	@grep -q "^DIEAREA ( 0 0 ) ( 3000000 2100000 )" $(WIDE_TOP_DEF) \
-	  || { echo "floorplan bad input: the widened die is not 3,000 x 2,100 um"; exit 1; }
+	@$(MAKE) --no-print-directory $(WIDE_TOP_DEF)
 	@if $(MAKE) --no-print-directory check-floorplan-top OUTLINE=organdy_trk_compact TOP_FLOORPLAN_DEF=$(WIDE_TOP_DEF) \
 	  CHECK_DIR=$(CHECK_DIR)/bad; then echo "floorplan bad input: the check passed a die of 3,000 um"; exit 1; fi
 	@grep -E "^FAIL slot" $(CHECK_DIR)/bad/organdy_trk_compact_floorplan.log \
