@@ -92,7 +92,8 @@ $(VIEWS_DIR)/$(1)/$(1).upf: $(VIEWS_DIR)/$(1)/layout.done
 	@cp upf/$(4).upf $$@
 
 # Write each mode's constraints flat, at all corners at once, at each grade offered
-$(foreach grade,$(5),$(call views_sdc_rule,$(1),$(2),$(if $(filter base,$(grade)),,_$(grade)),$(grade),$(4)))
+$(if $(filter base,$(5)),$(call views_sdc_rule,$(1),$(2),,base,$(4)))
+$(if $(filter g128,$(5)),$(call views_sdc_rule,$(1),$(2),_g128,g128,$(4)))
 endef
 
 # One grade's constraints of a level: views' name, layout, file suffix, grade, design
