@@ -352,8 +352,40 @@ that of the cells and macros, in um^2.
      - 0
      - 460,774
 
+   * - `compact <compact.rst>`_
+     - ``organdy_trk_compact``
+     - first measure: the compact outline placed with release 1.6's bus
+       entry band, ideal clocks; placement / global route
+     - +0.733 / +0.907
+     - 0.0
+     - not timed
+     - 0
+     -
+     - 4,334,794
+   * - `compact <compact.rst>`_
+     - ``organdy_trk_compact``
+     - the closed layout (``25cac83``), whole ``--record`` run at the base
+       grade; flat +1.030
+     - +1.090
+     - 0.0
+     - +0.061 (fast)
+     - 0
+     - 0
+     - 449,505
+
 The record `ir <ir.rst>`_ gives the static drop of every rail at both levels
 for the edge feed of release 1.0 and the taps of releases 1.1, 1.2 and 1.3, and
 `power_cycle <power_cycle.rst>`_ the clamp and power-cycle results of the
 release 1.0 build. The record `power_modes <power_modes.rst>`_ gives the power
 of each rail in ``func``, ``trk_off`` and ``shift`` on release 1.5's layout.
+
+``runs/signoff.csv`` holds the figures of each configuration's last whole
+run with ``--record``, which release runs compare with and cannot write.
+The rows of ``trk_part``, ``trk_part_g128``, ``organdy_trk`` and
+``organdy_trk_g128`` come from release 1.6's record runs (their layouts are
+byte for byte the same in release 1.7), and those of
+``organdy_trk_compact`` from the derivative's record run on ``25cac83``'s
+layout, the layout of release 1.7. The rows of ``organdy_trk_eco`` come
+from release 1.4's ECO (power 38.36 mW): that configuration would now judge
+another layout, so the next ECO's record run rewrites them before its
+release run.

@@ -165,8 +165,9 @@ On 15 cores; the partition's layout and its runs are release 1.6's.
 Results
 -------
 
-The whole run with ``--record`` on the closed layout (``runs/signoff.csv``,
-rows ``organdy_trk_compact``): SIGNOFF PASS, 31 checks (lock, design,
+The whole run with ``--record`` on the closed layout of commit ``25cac83``
+(``runs/signoff.csv``, rows ``organdy_trk_compact``): SIGNOFF PASS, 31
+checks (lock, design,
 bench, coverage, mutants, equivalence, drc, lvs, antenna, IR, goals with the
 outline's width, height and area and the power goal, faults, levels). The
 project's own checks on the final netlist and layout passed: clamp check,
