@@ -12,7 +12,8 @@ PART_FINAL_DIR := $(PNR_DIR)/$(PART)
 PART_FINAL_GDS := $(PART_FINAL_DIR)/final.gds
 PYTHON_EXE ?= python3
 
-.PHONY: route-top gds-top signoff-top signoff-top-quick picture-top report-scan-enable ir-figures clock-power
+.PHONY: route-top gds-top signoff-top signoff-top-quick picture-top report-scan-enable ir-figures clock-power \
+  report-classes congestion-map
 
 # Clock trees, routing and finish, on six threads
 $(TOP_PNR)/route_inputs.sha256: FORCE $(PART_VIEWS_DONE)
@@ -82,6 +83,30 @@ $(TOP_CLOCK_PICTURE): $(TOP_FINAL_DEF) flow/picture.tcl
 	  || { tail -n 20 $(TOP_PNR)/picture_clock.log; exit 1; }
 
 picture-top: $(TOP_PICTURE) $(TOP_SUPPLY_PICTURE) $(TOP_CLOCK_PICTURE)
+
+# Worst setup path of each class of the placed top, on the placement and on a global route, in
+# func (scan enable in shift), at the outline's layout grade
+CLASSES_DIR := $(TOP_PNR)/classes
+report-classes: $(TOP_PNR)/place.done
+	@mkdir -p $(CLASSES_DIR)
+	@for route in 0 1; do \
+	  for mode in func shift; do \
+	    DB=$(TOP_PNR)/5_place.odb PART_LIB=$(PART_LIB_FOR_TOP) SDC=constraints/$(TOP)/$$mode.sdc \
+	      REPORT_DIR=$(CLASSES_DIR)/route_$$route TRK_GRADE=$(TOP_LAYOUT_GRADE) GLOBAL_ROUTE=$$route \
+	      $(PNR_RUN) -log $(CLASSES_DIR)/$${mode}_$$route.log scripts/report_classes.tcl >/dev/null \
+	      || { grep -E "^(FAULT|Error)" $(CLASSES_DIR)/$${mode}_$$route.log; exit 1; }; \
+	    echo "$(OUTLINE) $$mode, $$([ $$route = 1 ] && echo global route || echo placement):"; \
+	    grep -E "^class " $(CLASSES_DIR)/$${mode}_$$route.log; \
+	  done; \
+	done
+
+# Routing congestion map of the placed top on a global route
+TOP_CONGESTION_PICTURE := doc/images/$(OUTLINE)_congestion.png
+congestion-map: $(TOP_PNR)/place.done scripts/congestion_map.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$(TOP_PLACED) PART_LEF=$(PART_LEF_FOR_TOP) IMAGE=$(TOP_CONGESTION_PICTURE) \
+	  REPORT=$(TOP_PNR)/congestion_map.rpt WIDTH=700 openroad -no_init -no_splash -exit scripts/congestion_map.tcl \
+	  >$(TOP_PNR)/congestion_map.log 2>&1 || { tail -n 20 $(TOP_PNR)/congestion_map.log; exit 1; }
+	@echo "congestion map: $(TOP_CONGESTION_PICTURE)"
 
 # Scan enable tree of both levels, with its latency and slack in shift mode at each corner
 report-scan-enable: $(PART_FINAL_DEF) $(TOP_FINAL_DEF)
