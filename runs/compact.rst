@@ -27,7 +27,8 @@ spine's east edge to the east mouth. Placement finished; the clock trunk
 stopped. The measure below repeats that placement in a folder of its own
 (``TRK_OUTLINE=organdy_trk_compact``, the bus entry band of release 1.6),
 read by ``scripts/report_classes.tcl`` at placement and on a global route,
-and by ``scripts/congestion_map.tcl``.
+and by ``scripts/congestion_map.tcl`` (``make report-classes`` and ``make
+congestion-map`` run both on an outline's placement).
 
 .. image:: ../doc/images/organdy_trk_compact_first_placed.png
    :width: 700
@@ -131,6 +132,55 @@ routed layout by ``signoff run --only`` with its own ``--out``.
    250 um: 40 groups, 560 spare gates and flops, 3.58% of 15,636 logic
    cells, the farthest logic cell 402.9 um from a group (a clock leaf
    buffer in the west arm).
+
+The placement kept, read the same way (``make report-classes
+congestion-map OUTLINE=organdy_trk_compact``):
+
+.. list-table:: The placement kept, worst setup slack in ns
+   :header-rows: 1
+
+   * - Class
+     - Placement
+     - Global route
+     - Path on the global route (stages)
+   * - inside the top
+     - +0.261
+     - +0.195
+     - ``u_core.u_sample.valid_q`` to
+       ``u_core.u_scheduler.head_start_q[23]`` (34)
+   * - top to partition
+     - +1.591
+     - +1.863
+     - ``scan_in[7]`` to ``u_part1`` (3)
+   * - partition through the clamps to the top
+     - +1.504
+     - +1.674
+     - ``u_part1`` to ``scan_out[8]`` (5)
+   * - input ports
+     - +1.589
+     - +1.863
+     - ``scan_in[7]`` to ``u_part1`` (3)
+   * - output ports
+     - +0.629
+     - +1.127
+     - ``u_clk_reset_sync.u_sync.sync_q`` to ``est_ready`` (12)
+   * - scan enable (``shift``)
+     - +14.878
+     - +15.142
+     - ``scan_en`` to ``u_part3`` (6)
+
+The ideal-clock slack inside the top fell from +0.907 to +0.195 ns on the
+global route, now on a 34-stage path from the sample register to the
+scheduler's head. The placement differs from the first measure by the
+shorter bus entry band and the spare pitch; which of the two moved this
+path was not analysed, since the clock trees and repair that follow left
++1.32 ns inside the top in sign-off (``setup/func``, slow corner). The
+global route has no overflow.
+
+.. image:: ../doc/images/organdy_trk_compact_congestion.png
+   :width: 700
+   :alt: routing congestion of the placement kept: as in the first measure,
+     the spine's centre by the channel and the mouths the busiest
 
 ``signoff run --only electrical,timing,power,ir,clocks,placement,macros,grid,goals``
 (run ``q_compact_2``, 165 s on 14 threads) passed every check it ran but
