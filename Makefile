@@ -46,7 +46,7 @@ SIGNOFF_TOP_THREADS ?= 5
 
 # Run configurations side by side, each to its own folder and log: configurations, threads each
 define signoff_configs
-mkdir -p $(BUILD)/signoff; status=0; \
+$(if $(strip $(1)),,$(error no sign-off configuration given to run))mkdir -p $(BUILD)/signoff; status=0; \
 $(foreach config,$(1),$(SIGNOFF) run signoff/$(config).toml -j $(2) $(call config_flags,$(config)) \
   --out $(BUILD)/signoff/$(config) >$(BUILD)/signoff/$(config).log 2>&1 &) \
 for config in $(1); do wait -n || status=1; done; \

@@ -66,7 +66,7 @@ $(PART_VIEWS): $(PART_VIEWS_DONE)
 
 # Whole sign-off at both grades side by side, and a quick look at slack and limits between layouts
 signoff-part: $(PART_FINAL_DEF) $(PART_GDS)
-	@$(call signoff_grades,$(PART),4)
+	@$(call signoff_configs,$(call grade_configs,$(PART),$(GRADES)),4)
 
 signoff-part-quick: $(PART_FINAL_DEF)
 	$(SIGNOFF) run signoff/$(PART).toml -j 4 --only slack,electrical --out $(PART_SIGNOFF)_quick
