@@ -350,7 +350,10 @@ endif
 	@$(MAKE) --no-print-directory views-outlines
 
 # Both outlines' layouts to filled GDS, side by side, each to its log
-layouts-top: $(PART_VIEWS_DONE) $(PNR_DIR)/$(PART)/place.done
+# The partition's views come first, once: its rules stand in an include below, so they are named
+# in the recipe, which make reads when it runs.
+layouts-top:
+	@$(MAKE) --no-print-directory $(PART_VIEWS_DONE)
 	@mkdir -p $(PNR_DIR)
 	@status=0; \
 	for outline in $(OUTLINES); do \
