@@ -1035,6 +1035,11 @@ Views
 ``build/views/organdy_trk`` and ``build/views/trk_part`` from their final
 layouts and the parasitics of their sign-off runs, so run it after sign-off.
 ``make check-views`` then fails on any view that is missing or malformed.
+``make views OUTLINE=organdy_trk_compact`` writes the compact derivative's
+into ``build/views/organdy_trk_compact``, named after the outline
+(``organdy_trk_compact.lef`` and so on) and holding the cell
+``organdy_trk``, with each mode's constraints at the base grade alone; its
+abstract is 2,899.20 x 2,100 um.
 Each level's files are named after it (``organdy_trk.lef``,
 ``organdy_trk_slow.lib`` and so on), with the corners ``slow``, ``typical``
 and ``fast`` and the modes ``func``, ``trk_off`` (top only) and ``shift``.

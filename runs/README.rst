@@ -372,6 +372,17 @@ that of the cells and macros, in um^2.
      - 0
      - 0
      - 449,505
+   * - `compact <compact.rst>`_
+     - ``organdy_trk_compact``
+     - clean build and release runs of release 1.7 (``24896c1``); the same
+       final DEF and figures; the base outline's layout byte for byte
+       release 1.6's
+     - +1.090
+     - 0.0
+     - +0.061 (fast)
+     - 0
+     - 0
+     - 449,505
 
 The record `ir <ir.rst>`_ gives the static drop of every rail at both levels
 for the edge feed of release 1.0 and the taps of releases 1.1, 1.2 and 1.3, and

@@ -208,9 +208,17 @@ On 15 cores; the partition's layout and its runs are release 1.6's.
    * - ``signoff run --only`` of nine groups, 14 threads
      - 165 s
    * - whole ``signoff run --record``, 14 threads
-     - 1,229 s (20.5 min; drc 1,119 s of it), at most 5.65 GB
+     - 1,229 s (20.5 min; drc 1,119 s of it), at most 5.65 GB in one
+       process
    * - ``make own-checks OUTLINE=organdy_trk_compact``
      - 15.9 min
+
+Memory was measured before three top runs were put side by side in the
+release build: the derivative's whole run above peaked at 5.65 GB in its
+largest process, and a run of the base outline's drc, lvs, IR, power and
+timing groups on five threads held 5.3 GB in the sign-off process and
+1.4 GB in the density deck 26 minutes in (stopped there, before its drc
+ended). Three runs of that size take about 20 GB of the machine's 47 GB.
 
 Results
 -------
@@ -239,12 +247,12 @@ grade, its release build):
        aside, over the spine's width times the core's height)
      - 1,947.84 um
      - 647.04 um; 417,120 um^2 of cells, 31.6%
-   * - setup, sign-off of the top: slow / typical / fast
-     - +0.987 ns at the slow corner
+   * - setup, sign-off of the top, ``func``: slow / typical / fast
+     - +0.987 / +2.275 / +2.855 ns
      - +1.090 / +2.321 / +2.804 ns
-   * - hold, sign-off of the top: slow / typical / fast
-     - +0.102 ns at the fast corner
-     - +0.231 / +0.140 / +0.061 ns (``shift``, fast)
+   * - hold, sign-off of the top, ``func``: slow / typical / fast
+     - +0.358 / +0.201 / +0.102 ns
+     - +0.231 / +0.140 / +0.065 ns (+0.061 in ``shift``, fast)
    * - flat setup, ``func``: slow / typical / fast
      - +0.924 / +2.246 / +2.843 ns
      - +1.030 / +2.309 / +2.801 ns
@@ -338,6 +346,31 @@ The transmit bus repeaters gave 1.70 mW of the 1.9 mW that the goal's
 estimate took for a run 1,300 um shorter. Part of the clock network's
 0.63 mW comes from the grade each outline is laid out at: the base
 outline's trunk and repair are built for 7.8125 ns.
+
+Release build
+-------------
+
+A clean clone of commit ``24896c1`` with an empty build folder, ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--release`` (120 min), laid out the
+derivative to the same final DEF and GDS, byte for byte, as the closed
+layout of ``25cac83`` (that commit laid out again on the same machine and
+compared), and ran it as a release run beside the base outline's two grades,
+five threads each; 22 GB of the machine's 47 GB were in use 31 minutes into
+the three runs. The derivative's run, from its log
+(``build/signoff/organdy_trk_compact.log``)::
+
+    PASS  slack        72 of 72 items passed, 567 s
+    PASS  power        4 of 4 items passed, 799 s
+    PASS  ir           3 of 3 items passed, 1037 s
+    PASS  drc          3 of 3 items passed, 1642 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS organdy_trk_compact: 32 passed; not applicable: frozen, rebuilt
+
+Its figures equal the record run's rows (setup 1.0903 against 1.09031 ns,
+and the rest equal to the digits that the log prints). The own checks of the derivative
+passed in the same build (17 min, side by side with the base outline's), and
+its views (15 files) passed their check.
 
 Not done
 --------
