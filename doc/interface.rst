@@ -135,8 +135,9 @@ Clocks and resets
 -----------------
 
 Both resets are asserted asynchronously and released through a two-flop
-synchronizer in their own domain. The table says what a reset of one domain
-alone does.
+synchronizer in their own domain. ``pclk`` may be stopped while ``presetn``
+is low; tracking does not depend on it. The table says what a reset of one
+domain alone does.
 
 .. list-table::
    :header-rows: 1
@@ -291,11 +292,16 @@ reads to all four partitions. It takes one window at a time, in this order of
 rules:
 
 1. An accepted estimate opens a new frame and cancels the windows still due
-   for the previous one. The header window is due at once, the pilot windows
-   in order of k.
-2. A window is read once all its rows are complete and the reference
-   generator stands at its symbol d. The rows are complete when ``C -
-   start`` modulo 2^24 lies between 2(N - 1) + T and 2^23 - 1.
+   for the previous one. The header window is due from the second cycle after
+   the one in which the estimate is taken, and each pilot window, in order of
+   k, from the third cycle after the one in which the previous window's last
+   row is read or that window is dropped.
+2. A window's rows are complete when ``C - start`` modulo 2^24 lies between
+   2(N - 1) + T and 2^23 - 1. The scheduler starts a window, or drops it by
+   rule 3, in the first cycle in which the window is due, its rows are
+   complete and the reference generator stands at its symbol d. A pilot
+   window that is due while the code loads is dropped as soon as its rows
+   are complete.
 3. At its start a window is dropped and counted (``WIN_DROP``) when its
    oldest row is more than 500 sample times old (``C - start > 500``, modulo
    2^24), when one of its rows was written before the partitions' last
@@ -306,22 +312,24 @@ rules:
    in ``UP`` for all four of its beats, and such sample times are counted
    since the stream's last start. When a code load ends while a frame is
    open, the reference generator starts again from the frame's symbol 0
-   with the new code and steps to the next window.
+   with the new code and steps to the next window, one symbol a cycle. A
+   pilot window that is being read when a load starts is finished with the
+   previous code.
 4. While a window is read, the scheduler reads one row in every cycle but the
    one in which it drives a fourth beat to the partitions, so three rows in
    four cycles at full stream.
 
 An estimate is held in a one-entry register. ``est_ready`` is high while that
-register is empty and the clk domain is out of reset. The entry is taken, at
-the earliest in the cycle after its acceptance, when no window is being read
-and no restart or ``abandon`` falls in that cycle, so an estimate that
-arrives during a window waits until that window's last row has been read. It
-is then dropped and counted in ``HDR_DROP_STREAM`` if the stream has not
-started since the reset, else dropped and counted in ``HDR_DROP_OFF`` if the
-partitions are not up, else it opens a frame and is counted in
-``HDR_ACCEPT``. A restart drops an estimate still in the register and counts
-it in ``HDR_DROP_STREAM``. The windows of a frame that a new estimate
-replaces are cancelled without a count.
+register is empty and the clk domain is out of reset. The entry is taken in
+the first cycle after its acceptance in which no window is being read and no
+restart or ``abandon`` falls, so an estimate that arrives during a window
+waits until that window's last row has been read. It is then dropped and
+counted in ``HDR_DROP_STREAM`` if the stream has not started since the reset,
+else dropped and counted in ``HDR_DROP_OFF`` if the partitions are not up,
+else it opens a frame and is counted in ``HDR_ACCEPT``. A restart drops an
+estimate still in the register and counts it in ``HDR_DROP_STREAM``. The
+windows of a frame that a new estimate replaces are cancelled without a
+count.
 
 The demodulator reports a header within 60 symbols (120 sample times) of its
 last symbol. Such a header window is at most 120 + 180 + T sample times old
@@ -330,17 +338,21 @@ as rule 3 holds, and dropped beyond it.
 
 Without contention from another window, the first row of a header window is
 sampled by every partition's buffer at most 8 edges after the edge at which
-the estimate was accepted.
+the estimate was accepted. Without contention, the first row of a pilot
+window is sampled by every partition's buffer at most 8 edges after the edge
+that samples the fourth beat of its last row.
 
 Timing slips
 ~~~~~~~~~~~~
 
-The previous header is the last estimate taken since the stream's last
-start, whether it opened a frame or was counted in ``HDR_DROP_OFF``. When a
-frame of known length follows such a header, the scheduler compares ``4096 position + mu`` of the new header with that of
-the previous one plus 8192 times the previous frame's length in symbols. A
-difference of more than 512 (1/8 sample) either way, taken modulo 2^36,
-increments ``SLIP``. The new frame is read as usual.
+Each estimate taken since the stream's last start is compared with the
+previous header when the previous header's frame has a known length, whether
+the new estimate opens a frame or is counted in ``HDR_DROP_OFF``. The
+previous header is the last such estimate. The scheduler compares ``4096
+position + mu`` of the new header with that of the previous one plus 8192
+times the previous frame's length in symbols. A difference of more than 512
+(1/8 sample) either way, taken modulo 2^36, increments ``SLIP``. The new
+frame is read as usual.
 
 Reference generator
 -------------------
@@ -668,10 +680,11 @@ A power-down command in ``UP`` abandons the window in flight, cancels the
 frame's remaining windows, closes the clamps, asserts the partition reset and
 drops ``trk_pwr_req``, all in the same cycle. Only when the synchronized
 power-good is low does the sequencer reach ``OFF``. A power-up command that
-arrives earlier is held and carried out on reaching ``OFF``. A held command
-is replaced by a later one, and a command that asks for the state already
-held or reached is ignored. A power-down command that arrives during a
-power-up is held and carried out after one cycle in ``UP``. When a
+arrives earlier is held and carried out after one cycle in ``OFF``. A later
+command replaces a held one, so the opposite command cancels it, and a
+command that asks for the state already held or reached is ignored. A
+power-down command that arrives during a power-up is held and carried out
+after one cycle in ``UP``. When a
 power-down command and a loss of power-good meet in ``UP``, the command
 wins: the sequencer goes to ``DOWN_WAIT`` and also sets ``LOSS``.
 
@@ -716,7 +729,8 @@ APB registers
 The slave is APB with wait states. Registers below 0x100 are in the pclk
 domain and complete in the access phase's first cycle. The others are in the
 clk domain. An access to them is carried across by a request and acknowledge
-handshake, and completes within 12 ``pclk`` cycles.
+handshake, and completes within 12 ``pclk`` cycles of its access phase, the
+completing cycle included.
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +755,7 @@ handshake, and completes within 12 ``pclk`` cycles.
      - ``PWR_CMD``
      - WO
      -
-     - 1: power down; 2: power up; other values are ignored
+     - 1: power down; 2: power up; other values are ignored; reads 0
    * - 0x104
      - ``PWR_STATUS``
      - RO
@@ -762,14 +776,15 @@ handshake, and completes within 12 ``pclk`` cycles.
      - ``PL_CODE``
      - RW
      - 0
-     - [17:0] Gold code index, taken modulo 2^18 - 1; a write starts loading
-       the code
+     - [17:0] Gold code index, taken modulo 2^18 - 1 and read back as
+       written (0x3FFFF reads 0x3FFFF and loads code 0); a write starts
+       loading the code
    * - 0x114
      - ``TRK_STATUS``
      - RO
      - 0
-     - [0] code loading, [1] stream started since ``rst_n``, [2] windows of
-       the open frame due or being read, [3] window being read
+     - [0] code loading, [1] stream started since ``rst_n``, [2] a window
+       of the open frame still to start or being read, [3] window being read
    * - 0x118
      - ``WLOAD``
      - WO
@@ -779,8 +794,7 @@ handshake, and completes within 12 ``pclk`` cycles.
      - ``WHOLD``
      - RW
      - 0
-     - [0] hold the weights (see Weight hold); bits 31:1 read 0 and ignore
-       writes
+     - [0] hold the weights (see Weight hold)
    * - 0x140 + 4e
      - ``WINIT`` e
      - RW
@@ -838,24 +852,26 @@ handshake, and completes within 12 ``pclk`` cycles.
      - results discarded
 
 Counters are 16 bits, saturate and are cleared by ``rst_n``. Loading
-``PL_CODE`` steps the x sequence from index 0 to the code index, one step a
-cycle, so it takes up to 262,142 cycles (2.3 ms at 115.2 MHz, 2.0 ms at
-128 MHz).
+``PL_CODE`` steps the x sequence from index 0 to the code index as written,
+one step a cycle, so a load lasts one cycle more than that index, up to
+262,144 cycles (2.3 ms at 115.2 MHz, 2.0 ms at 128 MHz).
 
 Access rules
 ~~~~~~~~~~~~
 
 - An address that is not in the table completes in its first access cycle
   with ``apb_pslverr`` high. A write to a read-only register is ignored and
-  completes without error.
-- While the clk domain is in reset, or for the first cycles after it, an
-  access to a clk domain register completes in its first access cycle with
-  ``apb_pslverr`` high. Writes are then ignored and reads return 0. The
-  pclk copy of the clk reset lags ``rst_n`` by two ``pclk`` edges, so an
-  access that starts in the first two ``pclk`` cycles after ``rst_n`` falls
-  completes with ``apb_pslverr`` within three cycles instead. A clk domain
-  access that completes with ``apb_pslverr`` has no effect that outlasts the
-  reset.
+  completes without error. Bits above a register's fields read 0 and ignore
+  writes.
+- While the clk domain is in reset, and for an access whose setup phase is
+  sampled by one of the first four ``pclk`` edges after ``rst_n`` rises (also
+  the fifth when ``rst_n`` rises close to an edge), an access to a clk domain
+  register completes in its first access cycle with ``apb_pslverr`` high.
+  Writes are then ignored and reads return 0. The pclk copy of the clk reset
+  lags ``rst_n`` by two ``pclk`` edges, so an access that starts in the first
+  two ``pclk`` cycles after ``rst_n`` falls completes with ``apb_pslverr``
+  within three cycles instead. A clk domain access that completes with
+  ``apb_pslverr`` has no effect that outlasts the reset.
 - When ``rst_n`` is asserted while a clk domain access waits, the access
   either completes normally (it took effect before the reset, which then
   cleared it) or completes with ``apb_pslverr`` high. ``apb_pready`` and

@@ -216,7 +216,7 @@ the power request are asynchronous.
    * - ``shift``
      - top and partition
      - every clock 40 ns
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1; ``scan_en`` timed as an input
 
 Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV derates and
 0.3 ns uncertainty. Hold is timed at the slow and the fast corner with
