@@ -312,9 +312,8 @@ rules:
    in ``UP`` for all four of its beats, and such sample times are counted
    since the stream's last start. When a code load ends while a frame is
    open, the reference generator starts again from the frame's symbol 0
-   with the new code and steps to the next window, one symbol a cycle. A
-   pilot window that is being read when a load starts is finished with the
-   previous code.
+   with the new code and steps to the next window. A pilot window that is
+   being read when a load starts is finished with the previous code.
 4. While a window is read, the scheduler reads one row in every cycle but the
    one in which it drives a fourth beat to the partitions, so three rows in
    four cycles at full stream.
@@ -339,8 +338,9 @@ as rule 3 holds, and dropped beyond it.
 Without contention from another window, the first row of a header window is
 sampled by every partition's buffer at most 8 edges after the edge at which
 the estimate was accepted. Without contention, the first row of a pilot
-window is sampled by every partition's buffer at most 8 edges after the edge
-that samples the fourth beat of its last row.
+window is sampled by every partition's buffer at most 8 edges after the later
+of the edge that samples the fourth beat of its last row and the edge at
+which the reference generator reaches its symbol d.
 
 Timing slips
 ~~~~~~~~~~~~
@@ -356,6 +356,11 @@ frame is read as usual.
 
 Reference generator
 -------------------
+
+When a frame opens, the generator starts at the frame's symbol 0. It moves on
+one symbol for each reference that a window uses. From the cycle after a
+window's last row is read or the window is dropped, it steps toward the next
+window's symbol d, one symbol a cycle.
 
 For symbol n (0 to N - 1) of a window at offset d, the reference is a unit
 phasor of angle index
@@ -870,8 +875,13 @@ Access rules
   Writes are then ignored and reads return 0. The pclk copy of the clk reset
   lags ``rst_n`` by two ``pclk`` edges, so an access that starts in the first
   two ``pclk`` cycles after ``rst_n`` falls completes with ``apb_pslverr``
-  within three cycles instead. A clk domain access that completes with
-  ``apb_pslverr`` has no effect that outlasts the reset.
+  within three cycles instead. An access whose setup phase is sampled by one
+  of the first four ``pclk`` edges after ``presetn`` rises, and that these
+  rules answer with ``apb_pslverr``, may take up to five access cycles to do
+  so (five edges and six cycles when ``presetn`` rises close to an edge), or
+  complete normally if ``rst_n`` rose before the first of those edges. A clk
+  domain access that completes with ``apb_pslverr`` has no effect that
+  outlasts the reset.
 - When ``rst_n`` is asserted while a clk domain access waits, the access
   either completes normally (it took effect before the reset, which then
   cleared it) or completes with ``apb_pslverr`` high. ``apb_pready`` and
